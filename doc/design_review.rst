@@ -1,0 +1,197 @@
+==========================
+Balta-IBUF design review
+==========================
+
+The plan was reviewed against the requirements before design work. Each
+finding below comes with a concrete case that fails, and each fix is part of
+the plan and of *Balta-IBUF specification*. A second review of the fixed plan
+gave cases SR-1 to SR-5, which are fixed the same way. Testbench runs are
+named by their plusargs. A run marked open has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One thread per group. T0 offers 4 uops ending in a branch and T1
+       offers 8. D gives T1 four slots of its eight, so T1 replays and its
+       group is empty for three cycles, about 5 uops per cycle. If T0 always
+       offers 8, T1 is refused every time and misses the 7-cycle latency.
+     - Serious
+     - P sizes each window in uops from two-uop masks in flip-flops, at
+       most 4 when the other group also picks and 8 otherwise. D cuts only
+       for credits and group rules.
+     - ``workload``, ``workload_pair``, ``latency``
+   * - DR-2
+     - All threads run straight-line code. First place alternates with a
+       period of 2 cycles while replay and round robin repeat every 4, so
+       four threads are always second behind a full share and never
+       dispatch.
+     - Serious
+     - A thread that was cut short goes first the next time its window
+       meets the other group's window in D.
+       Otherwise equal levels alternate, as refined by SR-2.
+     - ``random`` seed 2
+   * - DR-3
+     - T0 and T1 each take 4 issue and 4 completion credits per cycle. A
+       2-bit return field gives back at most 3, so output falls to 6 uops per
+       cycle.
+     - Serious
+     - One return lane per group and class with a 4-bit count (0 to 15),
+       48 pins.
+     - ``workload``
+   * - DR-4
+     - Row r holds 5 instructions, the read slot is 2 and row r+1 is full.
+       One shift of the pair by 2 gives slots 2 to 7 of row r, and slots 5
+       to 7 are stale.
+     - Serious
+     - Row r moves left by s and row r+1 right by cnt(r) - s. Each output
+       slot selects by position.
+     - ``random``
+   * - DR-5
+     - T0's share ends on an ends-group instruction in slot 1 and T1 fills
+       slots 2 to 5 behind it. Or T1's window starts with a begins-group
+       instruction and lands in slot 2.
+     - Serious
+     - The second thread takes nothing in either case.
+     - ``random``, with an assertion on every dispatch group
+   * - DR-6
+     - Thread 4 has one free row and writes are offered at three
+       consecutive edges. All three are accepted because the tail moves only
+       at W, and unread rows are overwritten. With 4-bit pointers a full
+       buffer reads as empty.
+     - Serious
+     - A free-row counter per thread, decremented at acceptance.
+       ``fetch_ready`` is loaded from the next count. Pointers carry a wrap
+       bit.
+     - ``full``
+   * - DR-7
+     - Limit 32, 20 load credits outstanding, counter 12. A credit load
+       writes 32, and the 20 returns then raise the counter to 52.
+     - Serious
+     - The credit load adds the new limit minus the old one in D's
+       write-back. Counters are 9-bit signed.
+     - ``credits``
+   * - DR-8
+     - A load with a flipped encoding bit is charged a load credit from its
+       predecode, but the back end decodes another opcode and returns none.
+       Each error leaks a credit, and a flipped predecode bit changes the
+       charge.
+     - Serious
+     - An instruction with a parity error becomes one uop, charged 1 issue
+       and 1 completion credit, and ends its thread's share. The back end
+       returns exactly those.
+     - ``parity``
+   * - DR-9
+     - The core acknowledges a read and its reset then clears the read data
+       while the acknowledge is in the APB synchronizer, so the read returns
+       0 or a mix. A write during a core reset waits and then completes,
+       because the APB side cannot see the reset.
+     - Serious
+     - Holding registers without reset. The core's internal reset is
+       synchronized into ``apb_clk`` and ends accesses with
+       ``apb_pslverr``. The core reset's minimum length covers the
+       handshake.
+     - ``reset_core``
+   * - DR-10
+     - T0 at level 3 has no store credit and a store at its head. The pick
+       takes T0 every cycle and D refuses it, so T2 never dispatches
+       although it has credits.
+     - Serious
+     - A registered blocked flag per thread and class, set when D takes
+       nothing for lack of that class and cleared by a return in it. The
+       pick skips blocked threads.
+     - ``credits``
+   * - DR-11
+     - The credit loop as planned is about 24 logic levels, about 1.29 ns in
+       RVT at SS against 882 ps.
+     - Serious
+     - Every cut's credit result is formed in parallel with the sign as the
+       check, the second choice is precomputed for each first cut, and the
+       loop uses LVT and SLVT cells. The P read-pointer loop is built the
+       same way.
+     - Run record: first placement (placed timing at SS, D and P loops).
+       Routed timing is open (not run yet).
+   * - DR-12
+     - The macro Liberty charges 1.345 pJ per edge on ``rclk`` and ``wclk``,
+       about 5.9 mW per macro at 1.1 GHz before the 1.2 mW that sign-off
+       adds, about 260 mW over the macro band.
+     - Serious
+     - Each macro clock is gated by its enable. Straps and via arrays over
+       the band are sized for about 10 mA per macro.
+     - Sign-off power and IR drop on the workload. Open (not run yet).
+   * - DR-13
+     - The 240 ps macro access, the rotator and a 33-bit parity tree do not
+       fit in A.
+     - Minor
+     - Parity is checked in C.
+     - ``parity``
+   * - DR-14
+     - The plan miscounted the macro clock pins and the APB pins.
+     - Minor
+     - Corrected to 72 macro clock pins (``rclk`` and ``wclk``) and 83 APB
+       pins. The clock reports count all 72.
+     - Clock tree report per sink class. Open (not run yet).
+   * - DR-15
+     - A write can be accepted at the edge at which the core logic enters
+       reset.
+     - Minor
+     - ``fetch_ready`` is cleared from an earlier synchronizer stage.
+     - ``reset_core``
+   * - DR-16
+     - With ``scan_en`` held at 1 in the flow, paths behind the kit's clock
+       gate are untimed in shift and get no hold repair.
+     - Minor
+     - The flow leaves ``scan_en`` free. Sign-off's shift mode sets it to 1.
+     - Sign-off timing in shift mode after routing. Open (not run yet).
+   * - SR-1
+     - After a core reset every limit is 0. A thread is picked, D finds no
+       credit and sets its blocked flags. The credit load that follows raises
+       the counters, but no uop is outstanding, so no return ever clears the
+       flags and the thread is never picked again.
+     - Serious
+     - A credit load clears all four flags of each selected thread, and
+       wins over a flag set at the same edge.
+     - ``credits``
+   * - SR-2
+     - Two threads of equal level that were both cut short are not ordered.
+       When the two groups' windows meet in D only every second cycle,
+       alternation by cycle puts the same group first each time, and the
+       other thread is refused whenever the first share ends a group.
+     - Serious
+     - The thread that was cut short goes first only when it alone was.
+       Otherwise the group that was second the last time two windows met
+       goes first.
+     - ``random`` seed 2
+   * - SR-3
+     - With two reset synchronizer flops, the only earlier stage for
+       ``fetch_ready`` is the first, which samples the pin and can be
+       metastable. The fetch unit and the block can then disagree on whether
+       a write was accepted.
+     - Serious
+     - Three flops. ``fetch_ready`` is cleared from stage 2 and every other
+       flop resets from stage 3.
+     - ``reset_core``. The synchronizer structure is checked by the sign-off
+       crossing check after layout, open (not run yet).
+   * - SR-4
+     - Straight-line code with an ends-group instruction every third
+       instruction. P ends windows only at branches, so it sizes windows of
+       four and D cuts each at three, and every cut costs the group up to
+       three cycles.
+     - Serious
+     - A stop mask and a begin0 bit are written with each row, and P ends
+       windows at stops.
+     - ``random``, ``workload``
+   * - SR-5
+     - A write of t is accepted at the edge at which a flush of t acts. The
+       write is kept, but the free-row count is loaded with 16, so the
+       buffer accepts a 17th write, which overwrites an unread row.
+     - Serious
+     - The flush loads 15 when a write of t is accepted at that edge, and
+       16 otherwise.
+     - ``full``

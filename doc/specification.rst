@@ -1,0 +1,850 @@
+========================
+Balta-IBUF specification
+========================
+
+Balta-IBUF is the instruction buffer and dispatch group former of one core.
+It holds the fetched instructions of eight hardware threads and forms one
+dispatch group of up to eight 96-bit uops per core cycle. It is one flat
+block in ASAP7, timed at 1.1 GHz at the SS corner (0.63 V, 100 C), with 36 SRAM
+macros and about 78,000 placed cells (estimate). The top module is
+``balta_ibuf``. Its ports, data formats and registers are specified in
+*Balta-IBUF interface*.
+
+
+Function
+========
+
+Fetch writes one row of up to eight instructions for one thread per cycle.
+Each thread owns a circular buffer of 16 rows of 8 slots. The threads form two
+groups by the low bit of the thread number, so group 0 holds threads 0, 2, 4
+and 6 and group 1 holds threads 1, 3, 5 and 7.
+
+Each cycle, each group picks one thread and reads a window of consecutive
+instructions from it. The window holds at most W instructions, where W is the
+parameter ``READ_WIDTH`` (4 to 8, default 8). W sets the width of the
+rotators, the cracking logic and the packing crossbar. The window is rotated
+into program order, checked for parity and cracked into uops. The D stage
+checks the uops of both windows against their threads' credits in four
+classes (issue queue, load queue, store queue and completion table) and
+decides how much of each window is taken. The packing crossbar places the
+taken uops of both threads into one dispatch group.
+
+A branch ends its thread's share of a dispatch group, and the uops of one
+instruction never split across two groups. The block sustains eight uops per
+cycle when each group offers four single-uop instructions per window with the
+credits to cover them, and also when one group alone offers eight.
+
+
+Pipeline
+========
+
+The pipeline has seven stages, one cycle each. The edges are counted from the
+edge E0 that accepts a fetch transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Edge
+     - Work done at the edge
+   * - F
+     - E0
+     - The fetch port is sampled. An accepted write is held in the F register.
+   * - W
+     - E1
+     - The row is written into the macros at the thread's tail. The tail, the
+       row count and the row's masks are updated.
+   * - P
+     - E2
+     - Each group picks one thread and sizes its window. The macros capture the
+       read addresses of rows r and r+1. The window descriptor is registered
+       and the read pointer advances by the window length.
+   * - A
+     - E3
+     - The macro read data (about 240 ps after E2 at SS, estimate) passes the
+       two-row rotator into program order and is registered with both rows'
+       tag and fetch address.
+   * - C
+     - E4
+     - Parity is checked, two-uop instructions are cracked and the uops are
+       compacted to at most 8 per group. For every cut of the window the
+       demand in each credit class, the legality of the cut, the head pointer
+       after it and the rows it releases are registered.
+   * - D
+     - E5
+     - The credit check and the cut choice are made for both groups' windows.
+       Credit counters, blocked flags, head pointers and the first-place state
+       are written.
+   * - X
+     - E6
+     - The packing crossbar selects each slot's uop, adds the uop's slot
+       number to its row's PC and loads the dispatch register, which drives
+       the dispatch port during the next cycle.
+
+An instruction accepted at E0 into an empty buffer, whose thread is picked at
+E2 and whose window D takes whole, is loaded into the dispatch register at E6
+and is on the port during the cycle after E6. This latency of 6 cycles is one
+cycle inside the requirement of 7. The testbench measures it as the number of
+edges from the accepting edge to the edge that loads the dispatch register.
+
+The pick at P reads the row counts and masks from flip-flops, so a row
+written at E1 can be picked at E2. A window moves from P to D in its group's
+slot of the pipeline, and both groups' windows of one P cycle meet in D in the
+same cycle.
+
+
+Storage and addressing
+======================
+
+Thread t belongs to group g = t mod 2 and has the thread-in-group number
+i = t div 2. A fetch write fills one row from slot 0, so a row holds one
+fetch block and its count of 1 to 8 instructions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 8 8 18 22
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Per group
+     - Total
+     - Address
+     - Contents
+   * - Lane bank, even
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - 8
+     - 16
+     - {i[1:0], row[3:1]}
+     - slot l of the even rows
+   * - Lane bank, odd
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - 8
+     - 16
+     - {i[1:0], row[3:1]}
+     - slot l of the odd rows
+   * - Row store
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 2
+     - 4
+     - {i[1:0], row[3:0]}
+     - {tag[15:0], fetch address[47:0]}
+
+Lane bank l (0 to 7) of a group holds slot l of all rows of the group's four
+threads. Splitting the rows by parity lets a lane bank read rows r and r+1 in
+the same cycle, one from each macro. The two row-store copies of a group hold
+the same data. Copy 0 is read for row r and copy 1 for row r+1. A fetch write
+writes both copies.
+
+A fetch write clocks only the lane macros of the slots below its count, in
+the even or the odd half, and both row-store copies. A group reads all 16 of
+its lane macros and both row-store copies in each cycle in which it has an
+eligible thread.
+
+The 36 macros cover 4,204.9 um2 (32 x 102.1 um2 and 4 x 234.1 um2). Each macro
+has a read clock ``rclk`` and a write clock ``wclk``, so the block has 72
+macro clock pins. Both clocks are ``core_clk``, each gated by its own enable.
+
+Row counts, row masks, pointers, free-row counters, credit state and settings
+are flip-flops. Each thread has three pointers, each with a wrap bit so that a
+full buffer and an empty one differ:
+
+- The tail is written at W and points to the next row to be written.
+- The head is written by D and marks what has been taken.
+- The read pointer (row and slot) is written by P and marks what has been
+  read into the pipeline.
+
+A pointer is normalized. Its slot is below the count of its row, or the row is
+the tail and the slot is 0.
+
+Each macro is instantiated through a wrapper (``ibuf_sram_32x46``,
+``ibuf_sram_64x64``) that contains the macro ``u_macro`` and two clock gates,
+``u_read_gate`` for ``rclk`` (enabled by the read enable) and ``u_write_gate``
+for ``wclk`` (enabled by the write enable). The write mask is tied to all
+ones. The floorplan finds the macros by these instance names, which the RTL
+keeps through flat synthesis:
+
+- ``u_storage/g_group[g].g_lane[l].u_bank/u_even/u_macro``
+- ``u_storage/g_group[g].g_lane[l].u_bank/u_odd/u_macro``
+- ``u_storage/g_group[g].g_copy[c].u_row_store/u_macro``
+
+Simulation uses behavioral macro models of the project's own, because the
+kit's models do not match its Liberty and LEF views. A model writes at the
+rising edge of ``wclk`` when ``wen_in`` is high, masked by ``wmask_in``. It
+reads at the rising edge of ``rclk`` when ``ren_in`` is high, and its read data
+holds otherwise.
+
+
+Window sizing
+=============
+
+Three masks are written with each row at W and kept in flip-flops:
+
+- The two-uop mask holds predecode bit 0 of each slot.
+- The stop mask has stop[k] set when instruction k is a branch or ends a
+  group, or when instruction k+1 of the same row begins a group.
+- begin0 is set when instruction 0 of the row begins a group.
+
+The masks use the predecode bits as received. An instruction with a parity
+error is found only in C (see Parity).
+
+Pick
+----
+
+A thread is eligible in its group when it has unread instructions (read
+pointer not equal to tail), none of its blocked flags is set and its flush
+register bit is clear. A thread whose window D has just cut short is
+eligible again in the next cycle. Each group picks among its eligible threads
+by strict priority of the thread's level in PRIORITY (3 highest). Within a
+level the
+thread picked least recently goes first. The picked thread moves behind the
+other three threads of its group, which keep their order. After a core reset
+the order is by thread number, lowest first. A thread may be picked in
+consecutive cycles.
+
+Window
+------
+
+The window starts at the read pointer (row r, slot s). Its candidates are
+slots s to cnt(r) - 1 of row r, followed by slots 0 to cnt(r+1) - 1 of row r+1.
+Row r+1 joins only when it is written (r+1 is not the tail), stop[cnt(r) - 1]
+of row r is clear and begin0 of row r+1 is clear. The window is the longest
+prefix of the candidates that meets all of these rules:
+
+- No instruction before its last one has a stop bit.
+- It holds at most L uops counted by the two-uop mask, where L is 4 when the
+  other group also has an eligible thread in this cycle and 8 otherwise.
+- It holds at most W instructions.
+
+A window always holds at least one instruction. Because each window holds at
+most four uops whenever both groups pick, the two windows that meet in D fit
+in the eight slots of a dispatch group.
+
+The read pointer advances past the window. Past the end of row r it becomes
+(r+1, 0), and past the end of row r+1 it becomes (r+2, 0).
+
+Rotation
+--------
+
+Each lane bank returns slot l of rows r and r+1. The rotator moves row r left
+by s and row r+1 right by cnt(r) - s. Output slot j takes row r when j is
+below cnt(r) - s, and row r+1 otherwise. The rows' tags and fetch addresses
+travel with the data. Each uop keeps its row and slot, and X forms its PC
+from them.
+
+
+Credits
+=======
+
+Each thread has a credit counter and a limit in each of the four classes.
+Counters are 9-bit signed, limits 8-bit unsigned, and both are zero after a
+core reset. The charges per uop and the return lanes are given in *Balta-IBUF
+interface*, sections Credit lanes and Credit charges. A return is registered at the pins and is
+added to its counter one cycle later.
+
+D stage
+-------
+
+In C, each window gets for each cut k (its first k instructions, k = 0 to
+the window length) the demand in each class, a legality bit, the head pointer
+after the cut and the number of rows the cut releases. The demand for issue is
+the number of uops, for load and store the charged uops and for completion k.
+Cut 0 is always legal. A cut k of 1 or more is legal when no instruction among
+0 to k-2 is a branch, ends a group or has a parity error, and no instruction
+among 1 to k-1 begins a group. The predecode bits of an instruction with a
+parity error count as zero.
+
+In D, for the window of thread t and each class c::
+
+   avail(c) = counter[t][c] + return[t][c] + load_adjust[t][c]
+   check(0) = true
+   check(k) = legal(k) and avail(c) - demand(c, k) >= 0 for every class c
+
+return[t][c] is the return registered in the previous cycle and load_adjust
+is the credit-load adjustment (see Credit load). The thread's own cut is the
+largest k with check(k). The checks are monotone in k, so the own cut is the
+last passing cut. Cut 0 passes even when a counter is negative after a
+lowered limit, so the thread is then held and its counters keep their
+values. D forms avail minus demand for all cuts and classes in
+parallel and uses the sign as the check.
+
+First place
+-----------
+
+When both groups have a window in D, the windows meet and one of them goes
+first:
+
+#. The thread of the higher PRIORITY level goes first.
+#. At equal levels, if exactly one of the two threads has its cut-short flag
+   set, that thread goes first.
+#. Otherwise the group that was second at the previous meeting goes first.
+
+Every meeting records which group was second, and after a core reset the
+record says group 0, so group 0 is first at the first meeting decided by the
+third rule. Without a meeting the single window is first. A window dropped by
+a flush at the D edge takes no part, so there is then no meeting.
+
+The first window keeps its own cut. The second window's cut is 0 when the
+first cut is above 0 and either the first window's last taken instruction
+ends a group or the second window's instruction 0 begins a group (both
+without parity error). Otherwise the second keeps its own cut. To close in one
+cycle, D precomputes the second window's result for each possible first cut,
+and only a select follows the first choice.
+
+Write-back
+----------
+
+At the D edge, each thread t with a window in D is updated as follows:
+
+- Every counter becomes avail - demand(cut).
+- The head moves to the head after the cut, and the rows released are added
+  to the thread's free-row counter.
+- The cut-short flag is set when the cut is shorter than the window, and
+  cleared otherwise.
+
+For a thread without a window in D every counter becomes counter + return +
+load_adjust.
+
+When the cut is shorter than the window, the read pointer is set to the new
+head and the thread's windows in the P, A and C registers are dropped,
+including a pick of the same thread registered at this edge. The group then
+loses up to three cycles.
+
+Blocked flags
+-------------
+
+Each thread has a blocked flag per class. The flag of class c is set at the D
+edge when the thread's own cut is 0 (before the rules of First place apply)
+and class c fails at k = 1, that is avail(c) - demand(c, 1) < 0. A cut of 0
+caused only by the rules of First place sets no flag. A flag is cleared by a
+return of count 1 or more in its class for the thread, at the edge at which
+that return is added to the counter. When D sets the flag at that same edge,
+the flag stays set, because D has already counted the return. The pick skips
+a thread with any flag set. STATUS shows the flags per thread.
+
+Credit load
+-----------
+
+Writing CREDIT_LOAD with a thread mask starts a credit load. At one core edge,
+for each selected thread and class, the limit becomes the value in
+INIT_CREDIT, the counter gains (new limit - old limit) as load_adjust in D's
+write-back of that edge, and all four blocked flags of the thread are cleared.
+The clearing wins over a flag set by D at the same edge. Because the load adds
+the difference of the limits, credits still outstanding are neither lost nor
+counted twice. A lowered limit can make the counter negative, and the thread
+is then refused until enough returns arrive.
+
+
+Flush
+=====
+
+``flush_valid[t]`` is registered at the pins at edge E0. At E1 the flush
+acts as follows:
+
+- The head and read pointers of t are set to the current tail, wrap bit
+  included, so the buffer is empty.
+- The windows of t in P, A, C and D are dropped. The D decision at E1 takes
+  nothing from t, charges nothing and sets no blocked flag.
+- A fetch write of t accepted at E0 (in F from E0 to E1) is discarded, with
+  no macro write and no tail move.
+- The free-row counter of t is loaded with 16, or with 15 when a write of t is
+  accepted at E1.
+
+A write of t accepted at E1 is kept. A flush and a D decision of t at the same
+edge resolve in favour of the flush. Uops of t that D charged before E1 are in
+the D or dispatch register and still appear on the port. The pick does not
+choose t while its flush register bit is set.
+
+
+Parity
+======
+
+Bit 44 of an instruction is even parity over the encoding and bit 45 even
+parity over the predecode. C checks both. An instruction that fails either
+check becomes one uop (index 0, last 1) with its encoding as received and
+``dispatch_parity_error`` set. It is charged one issue-queue and one
+completion-table credit, its predecode bits are treated as zero and it ends
+its thread's share like a branch. The check sits in C, because the macro
+access and the rotator take most of A.
+
+
+Resets
+======
+
+Each reset pin passes a synchronizer of its own clock, and every flip-flop
+then resets synchronously, because no ASAP7 scan flop has an asynchronous
+reset. The clock-gate enables include the reset, so gated registers are reset
+too. Synchronizer flops of signals from the other domain reset with their own
+domain's reset. The holding registers of the APB crossing (address, write
+data and write flag on the APB side, read data and error on the core side)
+have no reset, so a reset on one side never changes them while the other side
+samples them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Reset
+     - Synchronizer
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - ``ibuf_reset_sync`` on ``core_clk``, 3 flops
+     - Empties every buffer and zeroes credits, limits, settings and counters.
+       Holds ``fetch_ready`` and ``dispatch_valid`` low. APB accesses end with
+       ``apb_pslverr``.
+   * - ``apb_rst_n``
+     - ``ibuf_reset_sync`` on ``apb_clk``, 2 flops
+     - Abandons the APB access in progress. The core keeps running, and the
+       reset itself changes no setting or counter.
+
+The core synchronizer's stage 2 (``reset_early``) clears ``fetch_ready``, and
+stage 3 (``reset``) resets every other core flop. ``fetch_ready`` therefore
+falls one edge before the logic enters reset, and no transfer is accepted at
+that edge. A first stage would be too early, because it can be metastable.
+
+Minimum lengths
+---------------
+
+Both clocks must run during a reset.
+
+``core_rst_n`` must stay low for at least 36 ``core_clk`` cycles and at least
+6 ``apb_clk`` cycles. The core reset must last until the APB side has dropped
+any request and the core has seen it low, or the core would take a stale
+request as a new access when its reset ends. The steps are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Bound
+   * - The core synchronizer raises ``reset``. All core flops, the
+       pipeline included, reset at the next edge.
+     - 3 ``core_clk`` edges
+   * - The APB side sees the core reset and drops the request at the next
+       edge.
+     - 4 ``apb_clk`` edges
+   * - The core's request synchronizer sees the request low.
+     - 3 ``core_clk`` edges
+
+The sum is 6 core cycles and 4 APB cycles, 25.5 ns at the functional
+clocks. The pair of bounds covers it at any ratio of the clock periods. When the APB
+period is at least three core periods, 6 APB cycles cover 4 APB cycles and 6
+core cycles. Otherwise 6 core cycles and 4 APB cycles are less than 18 core
+cycles. At the functional clocks the 36 core cycles (32.7 ns) govern.
+
+``apb_rst_n`` must stay low for at least 4 ``apb_clk`` cycles. The
+synchronizer takes up to 3 edges, and at the next the APB flops reset and
+the request drops. The core sees the request low within 3 core edges and
+lowers its acknowledge at the next edge. At the functional clocks this fits
+well inside the two APB edges for which the synchronizer still holds the APB
+side in reset after the pin rises.
+
+Release
+-------
+
+After ``core_rst_n`` rises, ``fetch_ready`` rises within 4 core cycles. The
+APB side sees the core out of reset at most 3 core cycles and 3 APB cycles
+after the rise. An APB access whose access phase begins before that ends with
+``apb_pslverr``. After ``apb_rst_n`` rises, the APB side leaves reset within 3
+APB cycles.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 909 ps
+     - All core registers and the 72 macro clock pins. Enters at the middle
+       of the south edge.
+   * - ``apb_clk``
+     - 5 ns
+     - The APB slave. Asynchronous to ``core_clk``.
+   * - shift mode
+     - 10 ns
+     - Both clocks, with ``scan_en`` = 1.
+
+One tree on ``core_clk`` serves the flops, the clock gates and all 72 macro
+clock pins, so that the macros sit at the flops' depth and the paths between
+them close hold at FF without extra skew. Insertion delay is at most 380 ps
+for each sink class (flops, macro clock pins and gated branches), and skew is
+at most 60 ps over flops and macro clock pins together.
+
+Clock gates are ``ibuf_clock_gate`` instances of the kit's ICG, with their
+test enable on ``scan_en``. They gate both clocks of each macro, because the
+macro Liberty charges energy on each clock edge, and they gate the F
+register, the pipeline registers by their valid bits, and the settings and
+counters.
+
+The APB crossing carries the request, the held address, write flag and write
+data into ``core_clk``, and the acknowledge, the held read data and error and
+the core's internal reset into ``apb_clk``. The request, the acknowledge and
+the core reset pass two-flop synchronizers. The held words are read only
+after their qualifying handshake signal, so each path between the clocks is
+bounded by a maximum delay of one ``core_clk`` period (909 ps) and has no hold
+check. The reset pins have the same bound to their synchronizers' first
+stages. No multicycle path is used.
+
+
+Test
+====
+
+Every flip-flop is a scan flop after synthesis. There are 16 scan chains,
+15 on ``core_clk`` (``scan_in[14:0]``, ``scan_out[14:0]``) and one on
+``apb_clk`` (``scan_in[15]``, ``scan_out[15]``). The chains are stitched by
+location after the first global placement. The core flops are cut into 15
+stripes of equal count from west to east, and each chain runs south through
+the west half of its stripe and back north through the east half, so that
+both its ends lie at the north edge beside the scan ports. The APB chain is
+ordered the same way. No chain ends on a synchronizer's first stage, which
+can hold a metastable value. The ASAP7 scan flop has only
+an inverted output, so a chain may invert. In the RTL ``scan_in`` is unread
+and ``scan_out`` is tied to 0.
+
+In shift mode both clocks run at 10 ns and ``scan_en`` is 1, which opens all
+clock gates. The flow's constraints leave ``scan_en`` free, so that the shift
+paths behind the clock gates are timed and get hold repair. Sign-off's shift
+mode sets it to 1.
+
+
+Floorplan
+=========
+
+The die is a rectangle of aspect 2.2 to 1, with the long edges north and
+south and a margin of 2.16 um around the core. It is sized from the
+synthesized cell area and the macros to 62% utilization. The floorplan check
+accepts an aspect within 0.05 of 2.2 and a starting utilization within 2
+points of 62%.
+
+Macros
+------
+
+The macros form a band along the north edge, group 0 in the west half and
+group 1 in the east half. In each group the lane banks stand in lane order,
+each bank's even macro above its odd macro. Banks 2p and 2p+1 form a pair
+whose signal pins (on the left edge of each macro, on M4) face a shared
+channel 10 um wide, so bank 2p is mirrored. The two row-store copies are
+stacked at the inner end of the group with their pins towards the centre.
+Every macro has a keep-out of 2 um on each side. Soft blockages cover each
+lane pair's channel and a 6 um channel beside each row-store stack, so that
+the placer leaves the pin channels to the router.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Item
+     - Width (um)
+   * - lane bank (6.08 um on the 0.054 um site grid)
+     - 6.10
+   * - lane pair (two banks and a channel)
+     - 22.19
+   * - group (four pairs and a row store)
+     - 97.15
+   * - both groups
+     - 194.3
+   * - centre between the row-store stacks
+     - about 33
+
+The lane banks are 33.6 um deep and the row-store stacks 56 um.
+
+Logic
+-----
+
+Each group's rotator and crack logic lie directly south of its macros. The
+credit logic and the packing crossbar lie in the south centre, under the
+dispatch pins. The fetch registers lie along the south edge under their pins,
+and every south pin sits above the register that drives or receives it. The
+APB logic lies in the centre between the two groups, under the north pins.
+
+Pin edges
+---------
+
+The fetch, dispatch, credit and flush ports, ``core_clk`` and ``core_rst_n``
+are on the south edge, in the decode and rename block's pin order, which is
+frozen with the RTL and checked pin for pin on the placed layout.
+``core_clk`` is on M7 at the exact middle of the south edge with
+``core_rst_n`` beside it, and the other south pins are spread evenly over
+each half. The APB and scan ports are on
+the north edge, over the centre between the groups. Pins alternate between M5
+and M7, and two pins on one layer are never closer than two tracks.
+
+Power grid and layers
+---------------------
+
+Signals are routed on M2 to M7, and the clock on M4 to M7. M8 and M9 carry
+power alone, and the block's supply pins are on M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - row
+     - Rails along the cell rows.
+   * - M5
+     - 0.12
+     - 5.4
+     - Straps over the logic.
+   * - M5
+     - 0.12
+     - 1.92
+     - Straps over the macros, to their M4 supply stripes.
+   * - M6
+     - 0.288
+     - 5.4
+     - Straps.
+   * - M7
+     - 0.544
+     - 10.8
+     - Straps.
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - Mesh.
+
+Each pitch holds one strap of each net.
+
+
+Sizes and margins
+=================
+
+Area
+----
+
+The core area follows from about 10,000 um2 of cells (estimate) and
+4,204.9 um2 of macros at 62% utilization::
+
+   (10,000 + 4,205) / 0.62 = 22,910 um2
+
+A core of aspect 2.2 would be 224.5 um by 102.0 um. Because the die holds the
+aspect and adds the 2.16 um margin, the core is about 227 um by 101 um and the
+die about 231 um by 105 um. The lane banks take a third of the height and the
+row-store stacks a little over half.
+
+Pin counts
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Interface
+     - Pins
+     - Edge
+   * - fetch
+     - 448
+     - south
+   * - dispatch
+     - 808
+     - south
+   * - credit return
+     - 48
+     - south
+   * - flush
+     - 8
+     - south
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - south
+   * - APB (``apb_clk``, ``apb_rst_n`` and bus)
+     - 83
+     - north
+   * - scan
+     - 33
+     - north
+
+The south edge carries 1,314 pins along about 227 um, an average pitch of
+173 nm. With alternating layers, neighbours on one layer stand about 346 nm
+apart, 7 tracks of M5 (48 nm) or 5 tracks of M7 (64 nm). The 116 north pins
+share about 33 um, 280 nm apart.
+
+Timing budget
+-------------
+
+A register-to-register path has 909 - 27 = 882 ps after setup uncertainty,
+and about 882 / 1.05 = 840 ps of path delay under the 5% late derate. Port
+budgets count from the mean clock arrival at the port registers. The macros
+have a typical view only, so their delays carry a 10% derate and their
+figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Path
+     - Budget
+     - Contents
+   * - fetch pins to F
+     - 450 ps
+     - (909 - 410 - 27) / 1.05. Input buffer, wire to the register under the
+       pin, and the accept logic.
+   * - credit and flush pins
+     - 364 ps
+     - (909 - 500 - 27) / 1.05. Input buffer and wire to the pin register.
+   * - dispatch and ``fetch_ready`` registers to pins
+     - 492 ps
+     - (909 - 365 - 27) / 1.05. Clock to output and wire.
+   * - APB pins
+     - 2.83 ns
+     - (5,000 - 2,000 - 27) / 1.05, in and out.
+   * - P
+     - 840 ps
+     - Pick, window sizing from the masks, read-pointer advance, and the wire
+       to the 18 macros of the group, whose address setup is 50 ps (estimate).
+       The read-pointer advance is a loop and is built like D.
+   * - A
+     - 611 ps after the macro
+     - Macro access of 240 ps (218 ps in the typical model plus 10%,
+       estimate), then the wire from the farthest lane bank and the rotator:
+       (882 - 240) / 1.05.
+   * - C
+     - 840 ps
+     - Parity trees, cracking, compaction, and the per-cut demands and
+       legality.
+   * - D
+     - 840 ps
+     - For each cut and class, counter plus return plus adjustment minus
+       demand, the sign as check, the first choice, the select of the
+       precomputed second choice and the write-back. Built in LVT and SLVT
+       cells.
+   * - X
+     - 840 ps
+     - Uop selects from the registered decision and the 46-bit PC add.
+
+The macro inputs need 50 ps of hold time (estimate) on about 2,170 pins
+(58 per lane macro, 78 per row store), at both corners. Hold buffers are
+limited to 7% of cell area, about 700 um2 on the estimate above. This is why
+the macro clock pins share the flops' tree and its skew limit, and why the
+flops that drive the macros sit close to them.
+
+Macro clock power
+-----------------
+
+The macro Liberty charges 1.345 pJ on each rising and each falling edge of
+``rclk`` and ``wclk``. An ungated clock pin draws 2 x 1.345 pJ x 1.1 GHz =
+2.96 mW, so an ungated macro draws 5.9 mW and the 36 macros 213 mW. With the
+gates, an idle block draws none of it. At full rate each group reads all its
+lane macros and both its row stores (36 read clocks in all), and one fetch
+write of eight
+instructions per cycle clocks 8 lane macros and 2 row stores (10 write
+clocks). That is 46 of the 72 pins, 136 mW, which saves 77 mW at full rate.
+These figures rest on the typical-only SRAM model and are estimates.
+
+IR drop
+-------
+
+The static IR drop limit is 2.5% of the supply on each rail. Sign-off computes
+power at the typical corner (0.7 V), so the limit is 17.5 mV. Each macro is
+counted at 1.2 mW on top of its Liberty power. The grid over the macro band is
+sized for the ungated case, 5.9 + 1.2 = 7.1 mW per macro, or about 10 mA per
+macro and rail at 0.7 V, and 360 mA per rail over the band.
+
+Each 32x46 macro has 11 supply stripes per net on M4, 1.536 um apart, which
+draw its current evenly along its 16.8 um height. Three M5 straps per net,
+0.12 um wide, cross every stripe, which gives about 33 V4 cuts per net, and
+the M6 straps feed the M5 straps every 5.4 um. An M5 strap fed at both ends
+of a span p drops I p^2 R / (8 h w), where I / h is the macro current per unit
+height, R the M5 sheet resistance of 0.46 ohm per square (19.3 ohm per um at
+the 24 nm minimum width) and w the total M5 width per net over the macro.
+With 10 mA, p = 5.4 um and w = 0.36 um the M5 drop is 2.8 mV. Each V4 cut
+(11.8 ohm) carries about 0.3 mA and drops 3.6 mV. Together that is 6.4 mV of
+the 17.5 mV, which leaves about 11 mV for the V5 cuts and the M6 to M9 mesh.
+The 32x46 macro is the worst case, because the 64x64 macro draws the same
+current over 28 um. These figures are estimates.
+
+
+Verification
+============
+
+The reference model and this specification come before the RTL. The
+testbench is self-checking and written from this specification. It runs the
+reference model beside the design, compares each dispatch group with it, and
+acts as the back end, which returns the credits of each uop after a delay.
+A run is selected with ``+test=NAME`` and the random runs take ``+seed=N``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it exercises
+   * - ``workload``
+     - All eight threads with 32 credits in every class and a back end that
+       returns credits 4 cycles after dispatch. Over 1,000 cycles it requires
+       8 uops in every cycle, prints ``FIGURE dispatch_uops_per_cycle`` and
+       gives the activity for power.
+   * - ``workload_pair``
+     - The same with one thread per group (threads 0 and 1). Prints
+       ``FIGURE pair_dispatch_uops_per_cycle``.
+   * - ``latency``
+     - Rows written into empty buffers of one group while two threads of the
+       other group keep it busy, at equal and at unequal levels. Prints the
+       worst case as ``FIGURE fetch_to_dispatch_cycles`` (at most 7).
+   * - ``random`` (seed 1, seed 2)
+     - Mixed code on all threads with random counts, thread order, refused
+       offers, flushes and junk in unused slots, first at equal levels with a
+       check that every thread keeps dispatching, then at random levels.
+       Even seeds also change the levels and reload the credits in
+       mid-traffic. The group rules are asserted on every dispatch group, and
+       the counters and credit totals are checked at the end.
+   * - ``credits``
+     - Credit loads in mid-traffic, lowered limits, a thread starved of one
+       class while the others keep full rate, and a back end that checks
+       that no queue is ever overfilled.
+   * - ``flush``
+     - Flushes under full traffic, so that the flushed thread has windows in
+       every stage, and writes offered at the flush edge and at the edge
+       after it.
+   * - ``full``
+     - A thread without credits that blocks and fills its buffer with
+       back-to-back writes, a full buffer held for many cycles, and flushes
+       of a full buffer with writes offered at the flush edge and after it.
+   * - ``parity``
+     - Errors injected on both parity bits, in single-uop and two-uop
+       instructions, with the credit totals checked at the end. It also
+       checks the pick order of a group whose threads stand at different
+       levels.
+   * - ``apb``
+     - All registers, unmapped offsets, writes to read-only registers, and
+       APB writes to counters while they count.
+   * - ``reset_core``
+     - Core reset alone and with the APB reset, in mid-traffic and in every
+       cycle of an APB read and write handshake, at the minimum length, with
+       a write offered in every cycle around the reset and an access in the
+       first cycle after it.
+   * - ``reset_apb``
+     - APB reset alone in mid-access at the minimum length, with an access in
+       the first cycle after it.
+
+The sign-off command (configured in ``signoff/``) checks the testbench on the
+RTL and the netlists, mutants and coverage, equivalence, clock-domain
+crossings, timing in both modes at SS and FF, the layout, power and IR drop.
+The project's own checks cover the rest:
+
+- a scan shift simulation through every chain
+- a four-state simulation in which no control output is unknown after reset
+  (the testbench run ``xcheck``)
+- insertion delay per sink class, and skew over flops and macro clock pins
+- hold slack on every flop-to-macro and macro-to-flop path at SS and FF
+- hold-buffer area and SLVT share
+- the south pin order against the neighbour's order
+- the placed design and the flow's settings against the floorplan and scan
+  targets (utilization, keep-outs, pin sides, macro orientation, chains and
+  routing layers)
