@@ -1,0 +1,20 @@
+module ibuf_sync (
+  input  logic clk,
+  input  logic reset,
+  input  logic d,
+  output logic q
+);
+
+  (* keep *) logic first_stage;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_stage <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      first_stage <= d;
+      q <= first_stage;
+    end
+  end
+
+endmodule
