@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAIL"
+  fi
+}
+
+# function checks run beside the flow
+mkdir -p build/ci
+signoff run signoff/balta_ibuf.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function \
+  >build/ci/function.log 2>&1 &
+function_job=$!
+
+step "synthesis" make synth THREADS="$threads"
+step "floorplan" make floorplan THREADS="$threads"
+step "placement" make place THREADS="$threads"
+step "floorplan and scan targets" make check-floorplan
+step "early sign-off on the placed design" \
+  signoff run signoff/balta_ibuf.toml --early build/pnr/2_place.def --out build/signoff/ci_early
+step "equivalence of the placed netlist" make equivalence THREADS="$threads"
+
+wait_function() {
+  wait "$function_job"
+  local status=$?
+  tail -n 20 build/ci/function.log
+  return $status
+}
+step "lock, design, bench and mutants" wait_function
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
