@@ -12,6 +12,7 @@ all: place
 include tools/synth.mk
 include tools/pnr.mk
 -include tools/route.mk
+-include tools/checks.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr

@@ -205,11 +205,12 @@ proc sites_for {length} {
 set lane_sites [sites_for [$lane_master getWidth]]
 set row_store_sites [sites_for [$row_store_master getWidth]]
 set row_store_channel_sites [sites_for [um $ROW_STORE_CHANNEL]]
+set row_store_gap_sites [sites_for [um $ROW_STORE_GAP]]
 set core_sites [expr {($core_x1 - $core_x0) / $site_width}]
 
 # The lane pin channels take what the core width leaves after the macros,
 # the row store channels and the APB logic, up to their largest width.
-set fixed_sites [expr {2 * (8 * $lane_sites + 2 * $row_store_sites + $row_store_channel_sites) \
+set fixed_sites [expr {2 * (8 * $lane_sites + 2 * $row_store_sites + $row_store_channel_sites + $row_store_gap_sites) \
   + [sites_for [um $APB_WIDTH]]}]
 set channel_sites [expr {min(($core_sites - $fixed_sites) / 8, round($MACRO_CHANNEL_MAX * $dbu / $site_width))}]
 if {$channel_sites * $site_width < [um $MACRO_CHANNEL_MIN]} {
@@ -218,7 +219,7 @@ if {$channel_sites * $site_width < [um $MACRO_CHANNEL_MIN]} {
 puts [format "lane pin channels %.3f um" [expr {double($channel_sites * $site_width) / $dbu}]]
 set lane_pair_sites [expr {2 * $lane_sites + $channel_sites}]
 set row_store_pair_sites [expr {2 * $row_store_sites + $row_store_channel_sites}]
-set group_sites [expr {4 * $lane_pair_sites + $row_store_pair_sites}]
+set group_sites [expr {4 * $lane_pair_sites + $row_store_gap_sites + $row_store_pair_sites}]
 
 set pins_west [expr {$lane_flipped ? "MX" : "R0"}]
 set pins_east [expr {$lane_flipped ? "R180" : "MY"}]
@@ -273,11 +274,11 @@ proc place_row_store_pair {group first_site} {
 }
 
 place_lane_pairs 0 0
-place_row_store_pair 0 [expr {4 * $lane_pair_sites}]
+place_row_store_pair 0 [expr {4 * $lane_pair_sites + $row_store_gap_sites}]
 set centre_x0 [expr {$core_x0 + $group_sites * $site_width}]
 set first_site [expr {$core_sites - $group_sites}]
 place_row_store_pair 1 $first_site
-place_lane_pairs 1 [expr {$first_site + $row_store_pair_sites}]
+place_lane_pairs 1 [expr {$first_site + $row_store_pair_sites + $row_store_gap_sites}]
 set centre_x1 [expr {$core_x0 + $first_site * $site_width}]
 
 # taps

@@ -7,7 +7,11 @@ foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
 read_def $::env(DEF_FILE)
 
 # cells, macros, pins and blockages, with the grid left out
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

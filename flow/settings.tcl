@@ -37,6 +37,9 @@ set MACRO_HALO 2.0
 set MACRO_CHANNEL_MAX 10.0
 set MACRO_CHANNEL_MIN 6.0
 set ROW_STORE_CHANNEL 6.0
+# The row stores keep clear of the last lane bank, whose edge metal would
+# otherwise sit closer than the spacing rule allows.
+set ROW_STORE_GAP 1.0
 set APB_WIDTH 10.0
 set MACRO_MASTERS {fakeregfile_32x46 fakeregfile_64x64}
 

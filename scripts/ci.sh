@@ -33,7 +33,7 @@ step "placement" make place THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan
 step "early sign-off on the placed design" \
   signoff run signoff/balta_ibuf.toml --early build/pnr/2_place.def --out build/signoff/ci_early
-step "equivalence of the placed netlist" make equivalence THREADS="$threads"
+step "equivalence of the placed netlist" make equivalence EQ_NETLIST=build/pnr/2_place.v THREADS="$threads"
 
 wait_function() {
   wait "$function_job"

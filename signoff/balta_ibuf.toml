@@ -74,3 +74,6 @@ reason = "held by the APB side from before the request rises until after the ack
 scheme = "qualified"
 from = ["u_regs.read_data", "u_regs.error"]
 reason = "held by the core side from before the acknowledge rises until the next request, and taken by the APB side only behind the synchronized acknowledge"
+
+[power]
+workload = "test=workload"
