@@ -1,6 +1,7 @@
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := constraints/func.sdc
+READ_WIDTH ?=
 
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := RVT LVT SLVT
@@ -21,7 +22,7 @@ $(SYNTH_NETLIST): $(wildcard rtl/files.f) $(RTL_FILES) $(SYNTH_SDC) tools/synth.
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) READ_WIDTH=$(READ_WIDTH) \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|Warning" $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/vt.rpt

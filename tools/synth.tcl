@@ -44,7 +44,12 @@ set_design_rules -same_polarity
 set_layout_estimate -figures {leak_price 0.3}
 
 # design
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# READ_WIDTH sizes the rotators, cracking and crossbar; the RTL default is 8.
+set parameters {}
+if {[info exists ::env(READ_WIDTH)] && $::env(READ_WIDTH) ne ""} {
+    lappend parameters -parameter READ_WIDTH=$::env(READ_WIDTH)
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort high -stages $out/stages
