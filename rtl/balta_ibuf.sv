@@ -216,7 +216,8 @@ module balta_ibuf #(
   logic [1:0][CUTS-1:0][3:0]         c_loads;
   logic [1:0][CUTS-1:0][3:0]         c_stores;
   logic [1:0][CUTS-1:0]              c_legal;
-  logic [1:0][CUTS-1:0]              c_end_last;
+  logic [1:0]                        c_ends_group;
+  logic [1:0][3:0]                   c_thread_hot;
   logic [1:0][CUTS-1:0]              c_length_hot;
   logic [1:0][CUTS-1:0][1:0]         c_step;
   logic [1:0][CUTS-1:0][2:0]         c_slot;
@@ -231,7 +232,7 @@ module balta_ibuf #(
   logic [1:0][1:0]                   new_head_step;
   logic [1:0][2:0]                   new_head_slot;
   logic                              first;
-  logic [1:0][3:0]                   take_count;
+  logic [1:0][8:0]                   take_count;
 
   for (genvar g = 0; g < 2; g++) begin : g_group
     logic [3:0][15:0][19:0] row_data;
@@ -374,7 +375,8 @@ module balta_ibuf #(
       .c_loads       (c_loads[g]),
       .c_stores      (c_stores[g]),
       .c_legal       (c_legal[g]),
-      .c_end_last    (c_end_last[g]),
+      .c_ends_group  (c_ends_group[g]),
+      .c_thread_hot  (c_thread_hot[g]),
       .c_length_hot  (c_length_hot[g]),
       .c_step        (c_step[g]),
       .c_slot        (c_slot[g]),
@@ -431,7 +433,8 @@ module balta_ibuf #(
     .c_loads           (c_loads),
     .c_stores          (c_stores),
     .c_legal           (c_legal),
-    .c_end_last        (c_end_last),
+    .c_ends_group      (c_ends_group),
+    .c_thread_hot      (c_thread_hot),
     .c_length_hot      (c_length_hot),
     .c_step            (c_step),
     .c_slot            (c_slot),

@@ -25,7 +25,8 @@ module ibuf_crack #(
   output logic [CUTS-1:0][3:0]  c_loads,
   output logic [CUTS-1:0][3:0]  c_stores,
   output logic [CUTS-1:0]       c_legal,
-  output logic [CUTS-1:0]       c_end_last,
+  output logic                  c_ends_group,
+  output logic [3:0]            c_thread_hot,
   output logic [CUTS-1:0]       c_length_hot,
   output logic [CUTS-1:0][1:0]  c_step,
   output logic [CUTS-1:0][2:0]  c_slot,
@@ -51,7 +52,7 @@ module ibuf_crack #(
   logic [CUTS-1:0][3:0]  loads;
   logic [CUTS-1:0][3:0]  stores;
   logic [CUTS-1:0]       legal;
-  logic [CUTS-1:0]       end_last;
+  logic                  ends_group;
   logic [CUTS-1:0]       length_hot;
   logic [CUTS-1:0][1:0]  step;
   logic [CUTS-1:0][2:0]  cut_slot;
@@ -90,16 +91,12 @@ module ibuf_crack #(
       loads[k]      = '0;
       stores[k]     = '0;
       legal[k]      = 4'(k) <= a_length;
-      end_last[k]   = 1'b0;
       length_hot[k] = 4'(k) == a_length;
       for (int j = 0; j < k; j++) begin
         uops[k]   = uops[k] + 4'(two[j]);
         loads[k]  = loads[k] + 4'(load[j]);
         stores[k] = stores[k] + 4'(store[j]);
         legal[k]  = legal[k] && !(j < k - 1 && ender[j]) && !(j > 0 && begins[j]);
-      end
-      if (k > 0) begin
-        end_last[k] = ends[k - 1];
       end
       if (4'(k) < a_head) begin
         step[k]     = 2'd0;
@@ -110,6 +107,17 @@ module ibuf_crack #(
       end else begin
         step[k]     = 2'd2;
         cut_slot[k] = 3'd0;
+      end
+    end
+  end
+
+  // A clean ends-group instruction is a stop, so the pick ends its window there: only the
+  // window's last instruction can be one.
+  always_comb begin
+    ends_group = 1'b0;
+    for (int p = 0; p < WIDTH; p++) begin
+      if (4'(p + 1) == a_length) begin
+        ends_group = ends[p];
       end
     end
   end
@@ -152,7 +160,8 @@ module ibuf_crack #(
       c_loads       <= '0;
       c_stores      <= '0;
       c_legal       <= '0;
-      c_end_last    <= '0;
+      c_ends_group  <= 1'b0;
+      c_thread_hot  <= '0;
       c_length_hot  <= '0;
       c_step        <= '0;
       c_slot        <= '0;
@@ -168,7 +177,8 @@ module ibuf_crack #(
       c_loads       <= loads;
       c_stores      <= stores;
       c_legal       <= legal;
-      c_end_last    <= end_last;
+      c_ends_group  <= ends_group;
+      c_thread_hot  <= 4'd1 << a_thread;
       c_length_hot  <= length_hot;
       c_step        <= step;
       c_slot        <= cut_slot;
@@ -180,5 +190,7 @@ module ibuf_crack #(
       c_second_pc   <= a_second_pc;
     end
   end
+
+  a_ends_at_end: assert property (@(posedge clk) disable iff (reset !== 1'b0) a_valid |-> (ends & ((WIDTH'(1) << (a_length - 4'd1)) - WIDTH'(1))) == '0);
 
 endmodule

@@ -21,7 +21,8 @@ module ibuf_credit #(
   input  logic [1:0][CUTS-1:0][3:0]  c_loads,
   input  logic [1:0][CUTS-1:0][3:0]  c_stores,
   input  logic [1:0][CUTS-1:0]       c_legal,
-  input  logic [1:0][CUTS-1:0]       c_end_last,
+  input  logic [1:0]                 c_ends_group,
+  input  logic [1:0][3:0]            c_thread_hot,
   input  logic [1:0][CUTS-1:0]       c_length_hot,
   input  logic [1:0][CUTS-1:0][1:0]  c_step,
   input  logic [1:0][CUTS-1:0][2:0]  c_slot,
@@ -32,7 +33,7 @@ module ibuf_credit #(
   output logic [1:0][2:0]            new_head_slot,
   output logic [7:0][1:0]            released,
   output logic                       first,
-  output logic [1:0][3:0]            take_count
+  output logic [1:0][8:0]            take_count
 );
 
   // classes: 0 issue, 1 load, 2 store, 3 completion
@@ -49,7 +50,9 @@ module ibuf_credit #(
   logic [7:0][3:0][9:0]           base;
   logic [1:0][2:0]                thread;
   logic [1:0]                     live;
-  logic [1:0][3:0][9:0]           avail;
+  logic [1:0][3:0][8:0]           chosen_counter;
+  logic [1:0][3:0][3:0]           chosen_returned;
+  logic [1:0][3:0][8:0]           chosen_adjust;
   logic [1:0][CUTS-1:0][3:0][3:0] demand;
   logic [1:0][CUTS-1:0][3:0][9:0] remain;
   logic [1:0][CUTS-1:0]           pass;
@@ -59,7 +62,8 @@ module ibuf_credit #(
   logic [1:0][3:0][8:0]           own_charged;
   logic [1:0][1:0]                own_step;
   logic [1:0][2:0]                own_slot;
-  logic [1:0][3:0]                own_count;
+  logic [1:0][8:0]                own_count;
+  logic [1:0][CUTS-1:0][8:0]      uops_hot;
   logic [1:0]                     whole;
   logic [1:0][3:0][8:0]           charged;
   logic [1:0][1:0]                step;
@@ -105,7 +109,7 @@ module ibuf_credit #(
     end
   end
 
-  // counter plus return plus load adjust, every thread; the window's thread is chosen after the sum
+  // counter plus return plus load adjust, every thread
   always_comb begin
     for (int t = 0; t < 8; t++) begin
       for (int c = 0; c < 4; c++) begin
@@ -124,25 +128,39 @@ module ibuf_credit #(
     end
   end
 
-  // checks of every cut in parallel, the sign is the check
+  // Checks of every cut in parallel: the operands of the window's thread are chosen first, so
+  // that counter + return + adjust - demand is one sum per cut and class, and its sign is the check.
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       thread[g] = {c_thread[g], 1'(g)};
       live[g]   = c_valid[g] && !flush[thread[g]];
-      avail[g]  = base[thread[g]];
+      chosen_counter[g]  = '0;
+      chosen_returned[g] = '0;
+      chosen_adjust[g]   = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (c_thread_hot[g][i]) begin
+          chosen_counter[g]  = chosen_counter[g] | counter[2 * i + g];
+          chosen_returned[g] = chosen_returned[g] | returned[2 * i + g];
+          chosen_adjust[g]   = chosen_adjust[g] | adjust[2 * i + g];
+        end
+      end
       for (int k = 0; k < CUTS; k++) begin
         demand[g][k][0] = c_uops[g][k];
         demand[g][k][1] = c_loads[g][k];
         demand[g][k][2] = c_stores[g][k];
         demand[g][k][3] = 4'(k);
-        pass[g][k]      = c_legal[g][k];
         for (int c = 0; c < 4; c++) begin
-          remain[g][k][c] = avail[g][c] - 10'(demand[g][k][c]);
-          pass[g][k]      = pass[g][k] && !remain[g][k][c][9];
+          remain[g][k][c] = {chosen_counter[g][c][8], chosen_counter[g][c]} + 10'(chosen_returned[g][c]) + {chosen_adjust[g][c][8], chosen_adjust[g][c]} - 10'(demand[g][k][c]);
         end
       end
       // taking nothing always passes, also below a lowered limit
       pass[g][0] = 1'b1;
+      for (int k = 1; k < CUTS; k++) begin
+        pass[g][k] = c_legal[g][k];
+        for (int c = 0; c < 4; c++) begin
+          pass[g][k] = pass[g][k] && !remain[g][k][c][9];
+        end
+      end
       for (int k = 0; k < CUTS - 1; k++) begin
         own[g][k] = pass[g][k] && !pass[g][k + 1];
       end
@@ -171,16 +189,20 @@ module ibuf_credit #(
   // the second takes nothing behind an ends-group share or before a begins-group instruction
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      ends_first[g] = |(own[g] & c_end_last[g]);
+      ends_first[g] = whole[g] && c_ends_group[g];
     end
     for (int g = 0; g < 2; g++) begin
-      zero[g] = meeting && first != 1'(g) && !own[1 - g][0] && (ends_first[1 - g] || c_begin_first[g]);
+      zero[g] = meeting && first != 1'(g) && pass[1 - g][1] && (ends_first[1 - g] || c_begin_first[g]);
     end
   end
 
-  // results of the own cut, chosen against those of an empty cut once the group rule is known
+  // results of the own cut, chosen against those of an empty cut once the group rule is known;
+  // the uops taken go out one-hot, for the packing crossbar's selects
   always_comb begin
     for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < CUTS; k++) begin
+        uops_hot[g][k] = 9'd1 << c_uops[g][k];
+      end
       own_charged[g] = '0;
       own_step[g]    = '0;
       own_slot[g]    = '0;
@@ -192,7 +214,7 @@ module ibuf_credit #(
           end
           own_step[g]  = own_step[g] | c_step[g][k];
           own_slot[g]  = own_slot[g] | c_slot[g][k];
-          own_count[g] = own_count[g] | c_uops[g][k];
+          own_count[g] = own_count[g] | uops_hot[g][k];
         end
       end
       if (zero[g]) begin
@@ -201,13 +223,13 @@ module ibuf_credit #(
         end
         step[g]          = c_step[g][0];
         new_head_slot[g] = c_slot[g][0];
-        take_count[g]    = 4'd0;
+        take_count[g]    = 9'd1;
         restore[g]       = live[g];
       end else begin
         charged[g]       = own_charged[g];
         step[g]          = own_step[g];
         new_head_slot[g] = own_slot[g];
-        take_count[g]    = live[g] ? own_count[g] : 4'd0;
+        take_count[g]    = live[g] ? own_count[g] : 9'd1;
         restore[g]       = live[g] && !whole[g];
       end
       commit[g] = live[g];
@@ -269,11 +291,11 @@ module ibuf_credit #(
     end
   end
 
-  a_difference_current: assert property (@(posedge clk) disable iff (reset) load_command |-> $stable(init_credit) && $stable(limit));
+  a_difference_current: assert property (@(posedge clk) disable iff (reset !== 1'b0) load_command |-> $stable(init_credit) && $stable(limit));
 
   // two windows that meet fit in one group, and a cut never passes the window's end
-  a_meeting_fits: assert property (@(posedge clk) disable iff (reset) meeting |-> take_count[0] + take_count[1] <= 5'd8);
-  a_cut_in_window_zero: assert property (@(posedge clk) disable iff (reset) live[0] |-> (own[0] & ~c_legal[0]) == '0);
-  a_cut_in_window_one: assert property (@(posedge clk) disable iff (reset) live[1] |-> (own[1] & ~c_legal[1]) == '0);
+  a_meeting_fits: assert property (@(posedge clk) disable iff (reset !== 1'b0) meeting |-> (take_count[0] & 9'h1e0) == '0 && (take_count[1] & 9'h1e0) == '0);
+  a_cut_in_window_zero: assert property (@(posedge clk) disable iff (reset !== 1'b0) live[0] |-> (own[0] & ~c_legal[0]) == '0);
+  a_cut_in_window_one: assert property (@(posedge clk) disable iff (reset !== 1'b0) live[1] |-> (own[1] & ~c_legal[1]) == '0);
 
 endmodule

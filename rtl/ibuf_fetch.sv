@@ -119,6 +119,6 @@ module ibuf_fetch (
     end
   end
 
-  a_free_row: assert property (@(posedge clk) disable iff (reset) accept |-> free_rows[fetch_thread] != 5'd0);
+  a_free_row: assert property (@(posedge clk) disable iff (reset !== 1'b0) accept |-> free_rows[fetch_thread] != 5'd0);
 
 endmodule

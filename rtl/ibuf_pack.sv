@@ -3,7 +3,7 @@ module ibuf_pack (
   input  logic                  reset,
   input  logic                  test_enable,
   input  logic                  first,
-  input  logic [1:0][3:0]       take_count,
+  input  logic [1:0][8:0]       take_count,
   input  logic [1:0]            c_valid,
   input  logic [1:0][1:0]       c_thread,
   input  logic [1:0][7:0][38:0] c_uop,
@@ -20,11 +20,13 @@ module ibuf_pack (
   // uop record: last, index, parity error, row r+1, slot, encoding
   // The D register holds the first share in place and the second share, at most four uops
   // after a meeting, beside it, so the crossbar never waits on the choice of the first group.
-  logic [3:0]       first_count;
-  logic [3:0]       second_count;
+  logic [8:0]       first_count;
+  logic [8:0]       second_count;
   logic [7:0]       first_select;
   logic [7:0][3:0]  second_select;
   logic [7:0]       slot_taken;
+  logic [7:0]       first_take;
+  logic [7:0][3:0]  second_take;
   logic [2:0]       first_thread;
   logic [2:0]       second_thread;
   logic [7:0][38:0] first_uop;
@@ -46,9 +48,22 @@ module ibuf_pack (
   logic [7:0][2:0]  uop_thread;
   logic             x_enable;
 
-  // D register: the share sizes, decoded into one source per dispatch slot
+  // D register: the share sizes arrive late and one-hot, and become one source per dispatch slot
   assign first_count  = take_count[first];
   assign second_count = take_count[!first];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      first_take[j] = |(first_count >> (j + 1));
+      for (int q = 0; q < 4; q++) begin
+        if (j >= q) begin
+          second_take[j][q] = first_count[j - q] && |(second_count >> (q + 1));
+        end else begin
+          second_take[j][q] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -56,12 +71,10 @@ module ibuf_pack (
       second_select <= '0;
       slot_taken    <= '0;
     end else begin
+      first_select  <= first_take;
+      second_select <= second_take;
       for (int j = 0; j < 8; j++) begin
-        first_select[j] <= 4'(j) < first_count;
-        for (int q = 0; q < 4; q++) begin
-          second_select[j][q] <= 4'(j) == first_count + 4'(q) && 4'(q) < second_count;
-        end
-        slot_taken[j] <= 4'(j) < first_count + second_count;
+        slot_taken[j] <= first_take[j] || second_take[j] != 4'd0;
       end
     end
   end
@@ -161,7 +174,7 @@ module ibuf_pack (
     end
   end
 
-  a_group_fits: assert property (@(posedge clk) disable iff (reset) 5'(first_count) + 5'(second_count) <= 5'd8);
-  a_second_share: assert property (@(posedge clk) disable iff (reset) second_count <= 4'd4);
+  a_one_hot_counts: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot(first_count) && $onehot(second_count));
+  a_second_share: assert property (@(posedge clk) disable iff (reset !== 1'b0) (second_count & 9'h1e0) == '0);
 
 endmodule

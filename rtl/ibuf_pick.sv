@@ -209,6 +209,6 @@ module ibuf_pick #(
     end
   end
 
-  a_one_winner: assert property (@(posedge clk) disable iff (reset) $onehot0(winner));
+  a_one_winner: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(winner));
 
 endmodule

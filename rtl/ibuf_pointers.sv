@@ -25,7 +25,8 @@ module ibuf_pointers (
   logic [4:0]       head;
   logic [15:0]      head_decoded;
   logic [4:0]       head_next;
-  logic [15:0]      head_hot;
+  logic [4:0]       restore_row;
+  logic [15:0]      restore_hot;
   logic [3:0][15:0] tail_hot;
 
   assign write_row = tail[write_thread][3:0];
@@ -36,20 +37,15 @@ module ibuf_pointers (
 
   always_comb begin
     case (commit_step)
-      2'd0: begin
-        head_next = head;
-        head_hot  = head_decoded;
-      end
-      2'd1: begin
-        head_next = head + 5'd1;
-        head_hot  = {head_decoded[14:0], head_decoded[15]};
-      end
-      default: begin
-        head_next = head + 5'd2;
-        head_hot  = {head_decoded[13:0], head_decoded[15:14]};
-      end
+      2'd0: head_next = head;
+      2'd1: head_next = head + 5'd1;
+      default: head_next = head + 5'd2;
     endcase
   end
+
+  // a window cut short ends in row r or r+1, never past it, so a restore needs two candidates
+  assign restore_row = commit_step[0] ? head + 5'd1 : head;
+  assign restore_hot = commit_step[0] ? {head_decoded[14:0], head_decoded[15]} : head_decoded;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -81,8 +77,8 @@ module ibuf_pointers (
           read_hot[i]  <= tail_hot[i];
           read_slot[i] <= 3'd0;
         end else if (restore && commit_thread == 2'(i)) begin
-          read_row[i]  <= head_next;
-          read_hot[i]  <= head_hot;
+          read_row[i]  <= restore_row;
+          read_hot[i]  <= restore_hot;
           read_slot[i] <= commit_slot;
         end else if (picked[i]) begin
           case (advance_step[i])
@@ -104,5 +100,7 @@ module ibuf_pointers (
       end
     end
   end
+
+  a_restore_step: assert property (@(posedge clk) disable iff (reset !== 1'b0) restore |-> commit_step != 2'd2);
 
 endmodule

@@ -16,10 +16,9 @@ module ibuf_window #(
   output logic       next_full
 );
 
-  // Two-uop counts are kept as saturating thermometer codes (bit c set when the count exceeds c) and
-  // compared against limits that depend only on the start slot and the uop limit. Written as sums,
-  // these become carry chains on the read pointer loop. A window of n instructions holds at most n
-  // two-uop instructions, so a limit of n + twos <= 8 only binds from five instructions on, and no
+  // Two-uop counts are saturating thermometer codes (bit c set when the count exceeds c), compared
+  // with limits that depend on the start slot alone; as sums they would put carry chains on the
+  // read pointer loop. A window of n instructions holds at most n two-uop instructions, so no
   // limit above three two-uop instructions is ever needed.
   localparam int SATURATE = 4;
 
@@ -46,7 +45,7 @@ module ibuf_window #(
     end else if (limit >= SATURATE) begin
       fits = 1'b1;
     end else begin
-      fits = !count[2'(limit)];
+      fits = !count[limit[1:0]];
     end
   endfunction
 
@@ -132,8 +131,8 @@ module ibuf_window #(
       for (int k = 0; k < 8; k++) begin
         pass[k]      = !stop_seen[k] && k - int'(start) + 1 <= WIDTH && fits(row_counts[k], LIMIT - (k - int'(start) + 1));
         take[k]      = after[k] && in_row[k] && pass[k];
-        // limits taken for each possible last slot of row r, so that they depend on the start slot alone
-        next_fit[k] = 1'b0;
+        // one limit for each possible last slot of row r, so that each depends on the start slot alone
+        next_fit[k]  = 1'b0;
         for (int e = 0; e < 8; e++) begin
           if (at_last[e]) begin
             next_fit[k] = next_fit[k] | (e - int'(start) + k + 2 <= WIDTH && fits(next_counts[k], LIMIT - (e - int'(start) + k + 2)));
