@@ -5,14 +5,20 @@ THREADS ?= 4
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: all bench synth floorplan place signoff-early check-floorplan clean
+.PHONY: all ci signoff clean
 
-all: place
+all: gds
 
 include tools/synth.mk
 include tools/pnr.mk
 -include tools/route.mk
 -include tools/checks.mk
+
+ci:
+	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr

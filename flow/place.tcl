@@ -26,6 +26,12 @@ if {$::env(SCAN)} {
 # placement with the chains
 global_placement -incremental -timing_driven -density $PLACE_DENSITY
 
+# port buffers
+# Every port meets a buffer of its own, so the outside driver and load see one
+# known pin and the registers at the ports keep their budgets.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design

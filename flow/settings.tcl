@@ -70,3 +70,6 @@ set SCAN_STITCH_TCL flow/scan_stitch.tcl
 set PLACE_DENSITY 0.76
 set SETUP_SLACK_TARGET -45
 set REPORT_PATH_COUNT 20
+
+# engineering change
+set ECO_HOLD_MARGIN 5

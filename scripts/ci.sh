@@ -23,7 +23,7 @@ step() {
 
 # function checks run beside the flow
 mkdir -p build/ci
-signoff run signoff/balta_ibuf.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function \
+signoff run signoff/balta_ibuf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
   >build/ci/function.log 2>&1 &
 function_job=$!
 
@@ -33,7 +33,13 @@ step "placement" make place THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan
 step "early sign-off on the placed design" \
   signoff run signoff/balta_ibuf.toml --early build/pnr/2_place.def --out build/signoff/ci_early
-step "equivalence of the placed netlist" make equivalence EQ_NETLIST=build/pnr/2_place.v THREADS="$threads"
+step "clock tree" make cts THREADS="$threads"
+step "routing" make route THREADS="$threads"
+step "router violations and slack" \
+  python3 scripts/route_gate.py --report build/pnr/4_route.rpt --drc build/pnr/4_route_drc.rpt
+step "engineering change stage" make eco THREADS="$threads"
+step "final database and GDS" make finish gds THREADS="$threads"
+step "equivalence of the routed netlist" make equivalence EQ_NETLIST=build/pnr/final.v THREADS="$threads"
 
 wait_function() {
   wait "$function_job"
@@ -41,7 +47,7 @@ wait_function() {
   tail -n 20 build/ci/function.log
   return $status
 }
-step "lock, design, bench and mutants" wait_function
+step "lock, design, bench, coverage and mutants" wait_function
 
 echo
 for name in "${failures[@]}"; do

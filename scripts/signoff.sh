@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "== $name: FAIL"
+  fi
+}
+
+# the layout from a clean build, engineering changes included
+rm -rf build/synth build/pnr build/checks
+step "layout to GDS" make gds THREADS="$threads"
+
+# the sign-off command, every check in both modes
+step "sign-off" signoff run signoff/balta_ibuf.toml -j "$threads"
+
+# the project's own checks
+step "floorplan and scan targets" make check-floorplan
+step "router violations and slack" \
+  python3 scripts/route_gate.py --report build/pnr/final.rpt --drc build/pnr/4_route_drc.rpt
+step "clock insertion and skew" make clock-report CHECK_PARASITICS=build/signoff/balta_ibuf/parasitics
+step "hold on macro paths" make hold-macro CHECK_PARASITICS=build/signoff/balta_ibuf/parasitics
+step "hold buffers, SLVT and utilization" make cell-shares
+step "four-state check after reset" make xcheck
+step "scan shift through every chain" make scan-shift
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
