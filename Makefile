@@ -11,8 +11,8 @@ all: gds
 
 include tools/synth.mk
 include tools/pnr.mk
--include tools/route.mk
--include tools/checks.mk
+include tools/route.mk
+include tools/checks.mk
 
 ci:
 	bash scripts/ci.sh
