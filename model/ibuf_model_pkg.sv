@@ -37,6 +37,8 @@ package ibuf_model_pkg;
     bit          ends;
     bit          raw_begins;
     bit          raw_stop;
+    bit          raw_two;
+    bit          raw_break;
   } expected_uop_t;
 
   typedef struct packed {
@@ -57,7 +59,6 @@ package ibuf_model_pkg;
   endfunction
 
   class ibuf_thread_model;
-    int             id;
     expected_uop_t  stream [$];
     expected_uop_t  old_stream [$];
     longint         old_last_edge;
@@ -71,8 +72,7 @@ package ibuf_model_pkg;
     longint unsigned flushes;
     longint          last_dispatch_edge;
 
-    function new(int thread_id);
-      id = thread_id;
+    function new();
       old_last_edge = -1;
       next_row = 0;
       next_instruction = 0;
@@ -127,6 +127,8 @@ package ibuf_model_pkg;
           entry.ends = predecode[5];
           entry.raw_begins = instruction[36];
           entry.raw_stop = instruction[35] | instruction[37] | bad;
+          entry.raw_two = instruction[32];
+          entry.raw_break = instruction[35] | instruction[37];
           stream.push_back(entry);
         end
         next_instruction++;
@@ -157,6 +159,53 @@ package ibuf_model_pkg;
       if (stream.size() == 0) return 1'b0;
       entry = stream.pop_front();
       return 1'b1;
+    endfunction
+
+    // The pick sizes windows from the predecode bits as written, before the parity check in C.
+    function int window(bit from_old, int limit);
+      expected_uop_t entry;
+      int            size;
+      int            length;
+      int            uops;
+      int            first_row;
+      bit            stop_before;
+      size = from_old ? old_stream.size() : stream.size();
+      length = 0;
+      uops = 0;
+      first_row = 0;
+      stop_before = 1'b0;
+      for (int j = 0; j < size && length < READ_WIDTH; j++) begin
+        entry = from_old ? old_stream[j] : stream[j];
+        if (!entry.first) continue;
+        if (length == 0) first_row = entry.row;
+        else if (stop_before || entry.raw_begins || entry.row > first_row + 1) break;
+        uops += entry.raw_two ? 2 : 1;
+        if (uops > limit) break;
+        length++;
+        stop_before = entry.raw_break;
+      end
+      return length;
+    endfunction
+
+    // window at the head of the next take, or -1 for uops left over from a flush or reset
+    function int window_ahead(longint load_edge, int limit);
+      if (old_stream.size() > 0 && load_edge <= old_last_edge) return -1;
+      if (stream.size() == 0) return -1;
+      return window(1'b0, limit);
+    endfunction
+
+    // one window off the stream, returning its uops
+    function int pop_window(int limit);
+      int length;
+      int uops;
+      length = window(1'b0, limit);
+      uops = 0;
+      while (length > 0) begin
+        if (stream[0].last) length--;
+        void'(stream.pop_front());
+        uops++;
+      end
+      return uops;
     endfunction
 
     function int pending_uops(longint load_edge);
@@ -195,6 +244,7 @@ package ibuf_model_pkg;
     int       level [THREADS];
     bit       levels_known;
     bit       alternation_check;
+    bit       window_exact;
     int       last_first_group;
     int       meetings;
     int       spanning_shares;
@@ -210,7 +260,7 @@ package ibuf_model_pkg;
     longint   latency_samples;
 
     function new();
-      for (int t = 0; t < THREADS; t++) thread[t] = new(t);
+      for (int t = 0; t < THREADS; t++) thread[t] = new();
       errors = 0;
       current_edge = 0;
       in_reset = 1'b0;
@@ -223,6 +273,7 @@ package ibuf_model_pkg;
       latency_worst = 0;
       latency_samples = 0;
       alternation_check = 1'b0;
+      window_exact = 1'b0;
       last_first_group = 1;
       meetings = 0;
       spanning_shares = 0;
@@ -384,6 +435,8 @@ package ibuf_model_pkg;
       expected_uop_t entry [SLOTS];
       int            owner [SLOTS];
       bit            known [SLOTS];
+      int            narrow [SLOTS];
+      int            wide [SLOTS];
       bit            ok;
 
       current_edge = load_edge;
@@ -411,6 +464,12 @@ package ibuf_model_pkg;
         t = int'(thread_bus[3*j +: 3]);
         seen = uop_bus[96*j +: 96];
         owner[j] = t;
+        narrow[j] = -1;
+        wide[j] = -1;
+        if (j == 0 || owner[j-1] != t) begin
+          narrow[j] = thread[t].window_ahead(load_edge, SLOTS / 2);
+          wide[j] = thread[t].window_ahead(load_edge, SLOTS);
+        end
         known[j] = thread[t].take(load_edge, entry[j]);
         if (!known[j]) begin
           fail($sformatf("slot %0d: uop %h of thread %0d that was never written or was flushed", j, seen, t));
@@ -449,6 +508,21 @@ package ibuf_model_pkg;
         $display("load %0d:%s", load_edge, text);
       end
       group_rules_hold: assert (ok) else fail($sformatf("group loaded at edge %0d breaks the group rules", load_edge));
+
+      // window size per share, four uops beside another share and eight alone
+      if (ok) begin
+        for (int s = 0; s < share_count; s++) begin
+          int allowed;
+          allowed = share_count == 2 ? narrow[shares[s].first_slot] : wide[shares[s].first_slot];
+          if (allowed < 0) continue;
+          if (shares[s].instructions > allowed)
+            fail($sformatf("thread %0d: share of %0d instructions, its window holds at most %0d under the %0d uop limit", shares[s].thread,
+                           shares[s].instructions, allowed, share_count == 2 ? SLOTS / 2 : SLOTS));
+          else if (window_exact && shares[s].instructions != allowed)
+            fail($sformatf("thread %0d: share of %0d instructions, its window is %0d under the %0d uop limit", shares[s].thread,
+                           shares[s].instructions, allowed, share_count == 2 ? SLOTS / 2 : SLOTS));
+        end
+      end
 
       // the back end holds no more than the limit in force
       if (!in_reset) begin

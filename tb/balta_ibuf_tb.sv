@@ -108,7 +108,6 @@ module balta_ibuf_tb;
 
   // bench state
   longint       cycle = 0;
-  longint       apb_cycle = 0;
   bit           started = 1'b0;
   bit           judging = 1'b0;
   bit           apb_judging = 1'b0;
@@ -162,6 +161,10 @@ module balta_ibuf_tb;
   bit           record_shares = 1'b0;
   int           share_order [2][$];
 
+  // uops per cycle of a burst, from its first dispatch group
+  bit           burst_record = 1'b0;
+  int           burst_uops [$];
+
   initial begin
     for (int t = 0; t < THREADS; t++) begin
       rows_to_make[t] = 0;
@@ -212,8 +215,6 @@ module balta_ibuf_tb;
   always @(negedge core_clk) begin
     if (started) core_monitor();
   end
-
-  always @(posedge apb_clk) apb_cycle = apb_cycle + 1;
 
   always @(negedge apb_clk) begin
     if (started) apb_monitor();
@@ -330,6 +331,7 @@ module balta_ibuf_tb;
         window_cycles++;
         window_uops += $countones(dispatch_valid);
       end
+      if (burst_record && (burst_uops.size() != 0 || dispatch_valid != 0)) burst_uops.push_back($countones(dispatch_valid));
       if (record_shares) begin
         for (int s = 0; s < model.share_count; s++) share_order[model.shares[s].thread % 2].push_back(model.shares[s].thread);
       end
@@ -575,7 +577,7 @@ module balta_ibuf_tb;
     if (waited >= limit_cycles) begin
       for (int t = 0; t < THREADS; t++) begin
         for (int c = 0; c < CLASSES; c++)
-          foreach (backend.waiting[t][c][k]) $display("  held: thread %0d class %0d due %0d count %0d now %0d hold %b %b", t, c,
+          for (int k = 0; k < backend.waiting[t][c].size(); k++) $display("  held: thread %0d class %0d due %0d count %0d now %0d hold %b %b", t, c,
                                                        backend.waiting[t][c][k].due, backend.waiting[t][c][k].count, cycle,
                                                        backend.hold_all, backend.hold[t][c]);
         model.fail($sformatf("drain: thread %0d has %0d rows to write, %0d uops to dispatch, credits %0d %0d %0d %0d outstanding, %0d held",
@@ -726,6 +728,178 @@ module balta_ibuf_tb;
     for (int t = 0; t < THREADS; t++)
       if (threads[t] && model.thread[t].instructions == 0) model.fail($sformatf("thread %0d dispatched nothing", t));
     check_counters(1'b1);
+
+    if (pair) begin
+      run_bursts();
+      check_counters(1'b0);
+    end
+  endtask
+
+  // Every thread of a group gets the same rows and is released at one credit-load edge. An empty pattern leaves
+  // its group idle, so the other group sizes its windows to eight uops.
+  task automatic burst(string group_rows [2], int steady);
+    bit [7:0]         threads;
+    string            kinds [2][$];
+    ibuf_thread_model replay [THREADS];
+    int               order [2][$];
+    int               expected [$];
+    int               expected_total;
+    int               seen_total;
+    int               waited;
+    bit               alternation;
+
+    threads = '0;
+    for (int g = 0; g < 2; g++) begin
+      split_rows(group_rows[g], kinds[g]);
+      if (kinds[g].size() != 0) for (int i = 0; i < THREADS / 2; i++) threads[2 * i + g] = 1'b1;
+    end
+
+    // fill while blocked
+    drain(600);
+    set_credits(threads, 0, 0, 0, 0);
+    for (int t = 0; t < THREADS; t++) begin
+      if (!threads[t]) continue;
+      replay[t] = new();
+      order[t % 2].push_back(t);
+      for (int r = 0; r < ROWS; r++) begin
+        fetch_row_t row;
+        row = program_of[t].pattern_row(kinds[t % 2][r % kinds[t % 2].size()]);
+        pending_rows[t].push_back(row);
+        replay[t].write(0, int'(row.count), row.address, row.tag, row.block);
+      end
+    end
+    fetch_enable = 1'b1;
+    fetch_rate = 100;
+    waited = 0;
+    while (waited < 400) begin
+      bit filling;
+      filling = fetch_valid === 1'b1 && fetch_popped;
+      for (int t = 0; t < THREADS; t++) if (pending_rows[t].size() != 0) filling = 1'b1;
+      if (!filling) break;
+      core_wait(1);
+      waited++;
+    end
+    core_wait(8);
+    if ((fetch_ready & threads) !== 8'h00) model.fail($sformatf("fetch_ready %b with buffers %b full", fetch_ready, threads));
+    wait_status({24'h0, threads}, 4);
+
+    // expected uops per cycle
+    expected_total = 0;
+    forever begin
+      bit busy [2];
+      int total;
+      for (int g = 0; g < 2; g++) begin
+        busy[g] = 1'b0;
+        for (int i = 0; i < order[g].size(); i++) if (replay[order[g][i]].stream.size() != 0) busy[g] = 1'b1;
+      end
+      if (!busy[0] && !busy[1]) break;
+      total = 0;
+      for (int g = 0; g < 2; g++) begin
+        if (!busy[g]) continue;
+        for (int i = 0; i < order[g].size(); i++) begin
+          int t;
+          t = order[g][i];
+          if (replay[t].stream.size() == 0) continue;
+          order[g].delete(i);
+          order[g].push_back(t);
+          total += replay[t].pop_window(busy[0] && busy[1] ? SLOTS / 2 : SLOTS);
+          break;
+        end
+      end
+      expected.push_back(total);
+      expected_total += total;
+    end
+
+    // release with ample credits
+    alternation = model.alternation_check;
+    model.alternation_check = 1'b0;
+    model.window_exact = 1'b1;
+    burst_uops.delete();
+    burst_record = 1'b1;
+    set_credits(threads, 200, 200, 200, 200);
+    waited = 0;
+    while (burst_uops.size() == 0 && waited < 100) begin
+      core_wait(1);
+      waited++;
+    end
+    wait_quiet(20, 800);
+    burst_record = 1'b0;
+    model.window_exact = 1'b0;
+    model.alternation_check = alternation;
+    while (burst_uops.size() != 0 && burst_uops[burst_uops.size() - 1] == 0) void'(burst_uops.pop_back());
+
+    seen_total = 0;
+    for (int i = 0; i < burst_uops.size(); i++) seen_total += burst_uops[i];
+    $display("burst %s / %s: %0d uops in %0d cycles, %0d in %0d expected", group_rows[0], group_rows[1], seen_total, burst_uops.size(),
+             expected_total, expected.size());
+    for (int i = 0; i < burst_uops.size() || i < expected.size(); i++) begin
+      int seen;
+      int wanted;
+      seen = i < burst_uops.size() ? burst_uops[i] : 0;
+      wanted = i < expected.size() ? expected[i] : 0;
+      if (seen != wanted || (steady != 0 && i < expected.size() && wanted != steady)) begin
+        model.fail($sformatf("burst %s / %s: cycle %0d carries %0d uops, expected %0d", group_rows[0], group_rows[1], i, seen,
+                             steady != 0 ? steady : wanted));
+        break;
+      end
+    end
+    drain(600);
+  endtask
+
+  function automatic string random_rows();
+    string text;
+    text = "";
+    for (int r = 0; r < ROWS; r++) begin
+      int count;
+      count = $urandom_range(8, 1);
+      if (r > 0) text = {text, ","};
+      for (int k = 0; k < count; k++) begin
+        int draw;
+        draw = $urandom_range(9);
+        text = {text, draw < 6 ? "1" : draw < 9 ? "2" : "b"};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic run_bursts();
+    string rows [2];
+    set_levels(16'h0000);
+
+    // four-uop windows that span rows, then eight-uop windows of one group
+    rows = '{"111", "111"};
+    burst(rows, 8);
+    rows = '{"1111", "11"};
+    burst(rows, 8);
+    rows = '{"", "1111111"};
+    burst(rows, 8);
+    rows = '{"111111", ""};
+    burst(rows, 8);
+    rows = '{"11", "111"};
+    burst(rows, 0);
+
+    // two-uop instructions at the limit, and windows that stop one uop short of it
+    rows = '{"211", "1112"};
+    burst(rows, 0);
+    rows = '{"", "2221"};
+    burst(rows, 0);
+    rows = '{"1b1,12", "2b,111,2"};
+    burst(rows, 0);
+    rows = '{"12,1", "1211,21111"};
+    burst(rows, 0);
+
+    // five-instruction windows of one group that end with row r+1, entering it at each slot
+    rows = '{"1111,2,111,21,11,211,1,2111", ""};
+    burst(rows, 0);
+    rows = '{"", "1111,2,111,21,11,211,1,2111"};
+    burst(rows, 0);
+
+    // random rows, both groups and each alone
+    for (int i = 0; i < 6; i++) begin
+      rows[0] = i % 3 == 2 ? "" : random_rows();
+      rows[1] = i % 3 == 1 ? "" : random_rows();
+      burst(rows, 0);
+    end
   endtask
 
   task automatic run_latency();
@@ -1156,10 +1330,10 @@ module balta_ibuf_tb;
 
     // group 0: thread 0 at level 3, threads 2 and 4 at level 1 in turn, thread 6 at level 0 last
     for (int t = 0; t < THREADS; t++) remaining[t] = 0;
-    foreach (share_order[0][i]) remaining[share_order[0][i]]++;
-    foreach (share_order[1][i]) remaining[share_order[1][i]]++;
+    for (int i = 0; i < share_order[0].size(); i++) remaining[share_order[0][i]]++;
+    for (int i = 0; i < share_order[1].size(); i++) remaining[share_order[1][i]]++;
     position = 0;
-    foreach (share_order[0][i]) begin
+    for (int i = 0; i < share_order[0].size(); i++) begin
       int t;
       t = share_order[0][i];
       remaining[t]--;
@@ -1173,9 +1347,9 @@ module balta_ibuf_tb;
 
     // group 1: thread 7 at level 3 first, then threads 1, 3 and 5 in rotation
     for (int t = 0; t < THREADS; t++) remaining[t] = 0;
-    foreach (share_order[1][i]) remaining[share_order[1][i]]++;
+    for (int i = 0; i < share_order[1].size(); i++) remaining[share_order[1][i]]++;
     position = 0;
-    foreach (share_order[1][i]) begin
+    for (int i = 0; i < share_order[1].size(); i++) begin
       int t;
       t = share_order[1][i];
       remaining[t]--;
@@ -1223,6 +1397,10 @@ module balta_ibuf_tb;
     endcase
   endtask
 
+  function automatic logic [31:0] counter_pattern(int index, int pass);
+    return (32'h61C8_8647 * 32'(index + 1)) ^ (pass == 0 ? 32'h0 : 32'hFFFF_FFFF);
+  endfunction
+
   task automatic run_apb();
     logic [11:0] unmapped [16];
     logic [31:0] value;
@@ -1247,6 +1425,11 @@ module balta_ibuf_tb;
     apb_write(12'h003, 32'hA5A5_1E2D);
     apb_expect(12'h002, 32'h0000_1E2D);
     priority_shadow = 16'h1E2D;
+    for (int t = THREADS - 1; t >= 0; t--) begin
+      init_shadow[t] = 32'h9E37_79B9 * 32'(t + 1);
+      apb_write(init_credit_address(t), init_shadow[t]);
+    end
+    for (int t = 0; t < THREADS; t++) apb_expect(init_credit_address(t), init_shadow[t]);
     for (int t = 0; t < THREADS; t++) begin
       init_shadow[t] = {8'(t + 1), 8'(16 * t + 3), 8'(255 - t), 8'(t * 37)};
       apb_write(init_credit_address(t), init_shadow[t]);
@@ -1299,6 +1482,18 @@ module balta_ibuf_tb;
     #0.5;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+
+    // Every counter is written in ascending and then descending order, so that a write that also reaches
+    // another counter is seen whichever of the two is written last.
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < 5 * THREADS; n++) begin
+        int index;
+        index = pass == 0 ? n : 5 * THREADS - 1 - n;
+        set_counter(index / 5, index % 5, counter_pattern(index, pass));
+      end
+      for (int index = 0; index < 5 * THREADS; index++)
+        apb_expect(counter_address(index / 5, index % 5), counter_pattern(index, pass));
+    end
 
     // pick order by level: every thread filled while blocked, then released at one edge
     for (int t = 0; t < THREADS; t++) write_initial_credit(t, 0, 0, 0, 0);
@@ -1580,7 +1775,7 @@ module balta_ibuf_tb;
     for (int t = 0; t < THREADS; t++) program_of[t] = new(t);
     xcheck = test_name == "xcheck";
     case (test_name)
-      "apb", "reset_core": watchdog = 30000.0;
+      "apb", "reset_core", "workload_pair": watchdog = 30000.0;
       "credits", "random": watchdog = 20000.0;
       default: watchdog = 10000.0;
     endcase

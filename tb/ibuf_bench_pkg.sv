@@ -25,14 +25,14 @@ package ibuf_bench_pkg;
     encoding_parity = ^encoding;
     predecode_parity = ^predecode;
     if (encoding_fault) begin
-      if ($urandom_range(1)) encoding_parity = ~encoding_parity;
+      if ($urandom_range(1) == 1) encoding_parity = ~encoding_parity;
       else begin
         bit_index = $urandom_range(31);
         encoding[bit_index] = ~encoding[bit_index];
       end
     end
     if (predecode_fault) begin
-      if ($urandom_range(1)) predecode_parity = ~predecode_parity;
+      if ($urandom_range(1) == 1) predecode_parity = ~predecode_parity;
       else begin
         bit_index = $urandom_range(11);
         predecode[bit_index] = ~predecode[bit_index];
@@ -41,7 +41,7 @@ package ibuf_bench_pkg;
     return {predecode_parity, encoding_parity, predecode, encoding};
   endfunction
 
-  // instruction mix of one thread, in percent unless noted
+  // instruction mix of one thread, in percent
   class ibuf_program;
     int          thread;
     logic [47:0] pc;
@@ -60,7 +60,6 @@ package ibuf_bench_pkg;
     int encoding_fault;
     int predecode_fault;
     int jump;
-    bit branch_every_fourth;
     bit workload_mix;
 
     function new(int thread_id);
@@ -84,13 +83,11 @@ package ibuf_bench_pkg;
       encoding_fault = 0;
       predecode_fault = 0;
       jump = 0;
-      branch_every_fourth = 1'b0;
       workload_mix = 1'b0;
     endfunction
 
     function void workload();
       plain();
-      branch_every_fourth = 1'b1;
       workload_mix = 1'b1;
     endfunction
 
@@ -134,7 +131,7 @@ package ibuf_bench_pkg;
       if (chance(two_uop)) predecode |= TWO_UOPS;
       if (chance(load)) predecode |= LOAD_QUEUE;
       if (chance(store)) predecode |= STORE_QUEUE;
-      if (chance(branch) || (branch_every_fourth && slot % 4 == 3)) predecode |= BRANCH;
+      if (chance(branch)) predecode |= BRANCH;
       if (chance(begins)) predecode |= BEGINS_GROUP;
       if (chance(ends)) predecode |= ENDS_GROUP;
       return predecode;
@@ -147,7 +144,7 @@ package ibuf_bench_pkg;
       count = $urandom_range(count_max, count_min);
       row.thread = 3'(thread);
       row.count = 4'(count);
-      if (chance(odd_count)) row.count = $urandom_range(1) ? 4'd0 : 4'($urandom_range(15, 9));
+      if (chance(odd_count)) row.count = ($urandom_range(1) == 1) ? 4'd0 : 4'($urandom_range(15, 9));
       count = effective_count(row.count);
       row.address = pc | 48'($urandom_range(3));
       row.tag = tag;
@@ -183,7 +180,47 @@ package ibuf_bench_pkg;
       pc = pc + 48'(4 * count);
       return row;
     endfunction
+
+    // one row spelled out: 1 a single uop, 2 two uops, b a branch
+    function fetch_row_t pattern_row(string kinds);
+      fetch_row_t row;
+      int count;
+      count = kinds.len();
+      row.thread = 3'(thread);
+      row.count = 4'(count);
+      row.address = pc;
+      row.tag = tag;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (k < count) begin
+          logic [11:0] predecode;
+          predecode = {6'($urandom), 6'b0};
+          if (chance(25)) predecode |= LOAD_QUEUE;
+          if (chance(25)) predecode |= STORE_QUEUE;
+          if (kinds[k] == "2") predecode |= TWO_UOPS;
+          if (kinds[k] == "b") predecode |= BRANCH;
+          row.block[46*k +: 46] = make_instruction(next_encoding(), predecode, 1'b0, 1'b0);
+        end else begin
+          row.block[46*k +: 46] = {14'($urandom), 32'($urandom)};
+        end
+      end
+      tag = tag + 16'd1;
+      pc = pc + 48'(4 * count);
+      return row;
+    endfunction
   endclass
+
+  // "111,21" gives the rows 111 and 21 in turn
+  function automatic void split_rows(string text, output string rows [$]);
+    int from;
+    rows.delete();
+    from = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        if (k > from) rows.push_back(text.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+  endfunction
 
   // credit returns of the back end, one thread per group lane and class each cycle
   typedef struct packed {
@@ -227,7 +264,7 @@ package ibuf_bench_pkg;
       total = 0;
       for (int t = 0; t < THREADS; t++)
         for (int c = 0; c < CLASSES; c++)
-          foreach (waiting[t][c][k]) total += waiting[t][c][k].count;
+          for (int k = 0; k < waiting[t][c].size(); k++) total += waiting[t][c][k].count;
       return total;
     endfunction
 
