@@ -1,0 +1,66 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the full design (READ_WIDTH = 8, 36 macros)
+that decided something. Slack is in ps at SS after the stage named, hold at
+FF. Area is the standard-cell area without macros. Runs before commit 9c4f2d7
+used RTL that was not yet committed, and are kept for what they decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, RTL of 08:20
+     - placement
+     - +35.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 8,964 (69% with macros)
+     - *Sizing and first placement*
+   * - W = 4 against W = 8, RTL of 09:25
+     - synthesis
+     - not placed
+     - not placed
+     - not timed
+     - not routed
+     - not routed
+     - 6,165 against 6,875
+     - *Sizing and first placement*
+   * - first routing trial, RTL of 08:40
+     - detailed routing
+     - +27.9
+     - 0
+     - +5.2
+     - 84, then 0
+     - 6
+     - 8,790
+     - *First routing*
+   * - row stores moved 1 um apart, RTL of 09:20
+     - GDS
+     - +22.9
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 9,145
+     - *First routing*
+   * - port buffers and ECO hold margin, commit 92d941d
+     - GDS
+     - +33.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 9,070
+     - *First routing*
