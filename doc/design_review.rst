@@ -115,8 +115,9 @@ named by their plusargs. A run marked open has not been made yet.
        check, the second choice is precomputed for each first cut, and the
        loop uses LVT and SLVT cells. The P read-pointer loop is built the
        same way.
-     - Run record: first placement (placed timing at SS, D and P loops).
-       Routed timing is open (not run yet).
+     - Run records *Sizing and first placement* (placed timing at SS, D
+       and P loops among the worst ends) and *First sign-off* (routed setup
+       +41.5 ps at SS).
    * - DR-12
      - The macro Liberty charges 1.345 pJ per edge on ``rclk`` and ``wclk``,
        about 5.9 mW per macro at 1.1 GHz before the 1.2 mW that sign-off
@@ -124,7 +125,8 @@ named by their plusargs. A run marked open has not been made yet.
      - Serious
      - Each macro clock is gated by its enable. Straps and via arrays over
        the band are sized for about 10 mA per macro.
-     - Sign-off power and IR drop on the workload. Open (not run yet).
+     - Run record *First sign-off*: 121 mW on the workload, 107 mW of it in
+       the macros (estimate), and a static drop of 1.02%.
    * - DR-13
      - The 240 ps macro access, the rotator and a 33-bit parity tree do not
        fit in A.
@@ -136,7 +138,8 @@ named by their plusargs. A run marked open has not been made yet.
      - Minor
      - Corrected to 72 macro clock pins (``rclk`` and ``wclk``) and 83 APB
        pins. The clock reports count all 72.
-     - Clock tree report per sink class. Open (not run yet).
+     - The own clock report counts 72 macro clock pins (36 ``rclk`` and 36
+       ``wclk``), run record *First routing*.
    * - DR-15
      - A write can be accepted at the edge at which the core logic enters
        reset.
@@ -148,7 +151,8 @@ named by their plusargs. A run marked open has not been made yet.
        gate are untimed in shift and get no hold repair.
      - Minor
      - The flow leaves ``scan_en`` free. Sign-off's shift mode sets it to 1.
-     - Sign-off timing in shift mode after routing. Open (not run yet).
+     - Run record *First sign-off*: shift mode setup +152 ps at SS and hold
+       +6.4 ps at FF.
    * - SR-1
      - After a core reset every limit is 0. A thread is picked, D finds no
        credit and sets its blocked flags. The credit load that follows raises
@@ -177,7 +181,7 @@ named by their plusargs. A run marked open has not been made yet.
      - Three flops. ``fetch_ready`` is cleared from stage 2 and every other
        flop resets from stage 3.
      - ``reset_core``. The synchronizer structure is checked by the sign-off
-       crossing check after layout, open (not run yet).
+       crossing check, which passed in the run of *First sign-off*.
    * - SR-4
      - Straight-line code with an ends-group instruction every third
        instruction. P ends windows only at branches, so it sizes windows of

@@ -848,3 +848,11 @@ The project's own checks cover the rest:
 - the placed design and the flow's settings against the floorplan and scan
   targets (utilization, keep-outs, pin sides, macro orientation, chains and
   routing layers)
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a980031, after the whole sign-off run on its
+layout asked for no further RTL change. The south pin order of
+``flow/south_pins.txt`` is frozen with it. A later RTL change needs a reason
+from a report, a review or a failing test.

@@ -64,3 +64,12 @@ used RTL that was not yet committed, and are kept for what they decided.
      - 0
      - 9,070
      - *First routing*
+   * - whole sign-off run, layout of commit 92d941d
+     - sign-off
+     - +41.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,070
+     - *First sign-off*
