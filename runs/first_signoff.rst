@@ -65,3 +65,24 @@ Two mutants of the draw survive. One holds a macro read clock gate's test
 enable high, which changes power alone. The other changes a constant in the
 window-sizing test that is always true, so no port can show it, but the
 prover did not settle it in time. Both are within the mutant bars.
+
+The project's own checks ran on the same layout, with the sign-off run's
+extracted parasitics where they time a path, and all passed::
+
+   PASS south_order      1314 south pins match flow/south_pins.txt pin for pin
+   PASS latency_ss       worst 254.5 ps at ...g_lane[5].u_bank.u_even.u_macro/wclk over 9880 sinks (limit 380)
+   PASS skew_core_ss     37.5 ps over 9796 flops and macro clock pins of core_clk (limit 60)
+   PASS latency_ff       worst 148.7 ps at ...g_lane[2].u_bank.u_even.u_macro/rclk over 9880 sinks (limit 380)
+   PASS skew_core_ff     27.3 ps over 9796 flops and macro clock pins of core_clk (limit 60)
+   PASS flop_to_macro_ss 2168 paths into 2168 pins, 0 negative, worst 79.5 ps
+   PASS macro_to_flop_ss 984 paths from 1720 pins into 984 flops, 0 negative, worst 176.0 ps
+   PASS flop_to_macro_ff 2168 paths into 2168 pins, 0 negative, worst 14.4 ps
+   PASS macro_to_flop_ff 984 paths from 1720 pins into 984 flops, 0 negative, worst 179.5 ps
+   PASS hold_buffers     2208 buffers, 174.3 of 9070.4 um2 of cell area, 1.92% (limit under 7%)
+   PASS slvt             10944 of 63020 cells, 17.4% (limit 35%)
+   PASS netlist          no unknown control output after reset
+   PASS coverage         9808 of 9808 scan flops on a chain
+
+The clock latencies of the own report are late arrivals with the 5% derate
+and the port's driving cell, so they read higher than the sign-off command's
+mean of 212 ps. All 16 chains shifted their pattern through in simulation.
