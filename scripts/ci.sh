@@ -3,23 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name="$1"
-  shift
-  echo "== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "== $name: FAIL"
-  fi
-}
+source scripts/steps.sh
 
 # function checks run beside the flow
 mkdir -p build/ci
@@ -49,9 +33,4 @@ wait_function() {
 }
 step "lock, design, bench, coverage and mutants" wait_function
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

@@ -3,23 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name="$1"
-  shift
-  echo "== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "== $name: FAIL"
-  fi
-}
+source scripts/steps.sh
 
 # the layout from a clean build, engineering changes included
 rm -rf build/synth build/pnr build/checks
@@ -38,9 +22,4 @@ step "hold buffers, SLVT and utilization" make cell-shares
 step "four-state check after reset" make xcheck
 step "scan shift through every chain" make scan-shift
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
