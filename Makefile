@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/route.mk
 include tools/checks.mk
+include tools/views.mk
 
 ci:
 	bash scripts/ci.sh

@@ -603,21 +603,21 @@ power alone, and the block's supply pins are on M9.
      - 5.4
      - Straps over the logic.
    * - M5
-     - 0.12
-     - 1.92
+     - 0.504
+     - 2.0
      - Straps over the macros, to their M4 supply stripes.
    * - M6
      - 0.288
      - 5.4
      - Straps.
    * - M7
-     - 0.544
-     - 10.8
+     - 0.288
+     - 5.4
      - Straps.
    * - M8, M9
      - 1.6
-     - 21.6
-     - Mesh.
+     - 5.4
+     - Mesh. The M9 straps are the supply pins.
 
 Each pitch holds one strap of each net.
 
@@ -758,16 +758,22 @@ macro and rail at 0.7 V, and 360 mA per rail over the band.
 
 Each 32x46 macro has 11 supply stripes per net on M4, 1.536 um apart, which
 draw its current evenly along its 16.8 um height. Three M5 straps per net,
-0.12 um wide, cross every stripe, which gives about 33 V4 cuts per net, and
-the M6 straps feed the M5 straps every 5.4 um. An M5 strap fed at both ends
-of a span p drops I p^2 R / (8 h w), where I / h is the macro current per unit
-height, R the M5 sheet resistance of 0.46 ohm per square (19.3 ohm per um at
-the 24 nm minimum width) and w the total M5 width per net over the macro.
-With 10 mA, p = 5.4 um and w = 0.36 um the M5 drop is 2.8 mV. Each V4 cut
-(11.8 ohm) carries about 0.3 mA and drops 3.6 mV. Together that is 6.4 mV of
-the 17.5 mV, which leaves about 11 mV for the V5 cuts and the M6 to M9 mesh.
-The 32x46 macro is the worst case, because the 64x64 macro draws the same
-current over 28 um. These figures are estimates.
+0.504 um wide, cross every stripe with 264 V4 cuts per net, and the M6 straps
+feed the M5 straps every 5.4 um. An M5 strap fed at both ends of a span p
+drops I p^2 R / (8 h w), where I / h is the macro current per unit height, R
+the M5 sheet resistance of 0.46 ohm per square and w the total M5 width per
+net over the macro. With 10 mA, p = 5.4 um and w = 1.51 um the M5 drop is
+0.7 mV. Each V4 cut (11.8 ohm) carries about 38 uA and drops 0.45 mV.
+Together that is about 1.1 mV of the 17.5 mV, which leaves the rest for the
+V5 cuts and the M6 to M9 mesh. The 32x46 macro is the worst case, because the
+64x64 macro draws the same current over 28 um. These figures are estimates.
+
+The drop is computed with the supply held ideal along the M9 straps, which
+are the block's supply pins. The parent level must feed them along their
+length. Fed only at bumps of 16 um on a 50 um grid per net, the drop rose to
+2.2% on VDD and 4.0% on VSS (run record *Clean sign-off*), so bumps alone at
+that pitch do not meet the limit, and the parent's share of the drop comes on
+top of the block's.
 
 
 Verification

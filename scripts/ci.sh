@@ -24,6 +24,7 @@ step "router violations and slack" \
 step "engineering change stage" make eco THREADS="$threads"
 step "final database and GDS" make finish gds THREADS="$threads"
 step "equivalence of the routed netlist" make equivalence EQ_NETLIST=build/pnr/final.v THREADS="$threads"
+step "hand-off views" make views THREADS="$threads"
 
 wait_function() {
   wait "$function_job"

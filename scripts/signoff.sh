@@ -22,4 +22,7 @@ step "hold buffers, SLVT and utilization" make cell-shares
 step "four-state check after reset" make xcheck
 step "scan shift through every chain" make scan-shift
 
+# views for integration
+step "hand-off views" make views THREADS="$threads"
+
 summary
