@@ -73,3 +73,12 @@ used RTL that was not yet committed, and are kept for what they decided.
      - 0
      - 9,070
      - *First sign-off*
+   * - clean ``make signoff``, commit 16165f7
+     - sign-off
+     - +41.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,070
+     - *Clean sign-off*
