@@ -171,7 +171,7 @@ named by their plusargs. A run marked open has not been made yet.
      - The thread that was cut short goes first only when it alone was.
        Otherwise the group that was second the last time two windows met
        goes first.
-     - ``random`` seed 2
+     - ``parity`` (meeting order after its core reset), ``random`` seed 2
    * - SR-3
      - With two reset synchronizer flops, the only earlier stage for
        ``fetch_ready`` is the first, which samples the pin and can be

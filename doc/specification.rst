@@ -826,7 +826,11 @@ A run is selected with ``+test=NAME`` and the random runs take ``+seed=N``.
      - Errors injected on both parity bits, in single-uop and two-uop
        instructions, with the credit totals checked at the end. It also
        checks the pick order of a group whose threads stand at different
-       levels.
+       levels. After a core reset of its own, two threads of equal level, one
+       in each group, meet in D several hundred times, every cycle and every
+       second cycle, with neither, one or both cut short by parity errors,
+       and the first place at each meeting is checked against the rules of
+       *First place*, the first meeting after each core reset included.
    * - ``apb``
      - All registers, unmapped offsets, writes to read-only registers, and
        APB writes to counters while they count.

@@ -165,6 +165,24 @@ module balta_ibuf_tb;
   bit           burst_record = 1'b0;
   int           burst_uops [$];
 
+  // first place at meetings of two threads of equal level, one per group, seen at the dispatch port
+  bit           order_check = 1'b0;
+  int           order_thread [2] = '{2, 5};
+  int           order_cut [2];
+  int           order_second = 0;
+  longint       order_last_meeting = 0;
+  bit           order_after_reset = 1'b0;
+  bit           order_reset_decisive = 1'b0;
+  int           order_rule2 = 0;
+  int           order_rule2_decisive = 0;
+  int           order_neither = 0;
+  int           order_both = 0;
+  int           order_even_gap = 0;
+  int           order_reset_first = 0;
+  int           order_reset_checked = 0;
+  int           order_unjudged = 0;
+  string        order_queue [2][$];
+
   initial begin
     for (int t = 0; t < THREADS; t++) begin
       rows_to_make[t] = 0;
@@ -317,6 +335,7 @@ module balta_ibuf_tb;
       model.reset_asserted(cycle + 1);
       backend.clear();
       reset_seen = 1'b1;
+      order_reset();
       release_seen = 1'b0;
     end
 
@@ -339,6 +358,7 @@ module balta_ibuf_tb;
       if (model.in_reset && cycle >= model.reset_edge + 2 && (!release_seen || cycle <= release_edge + 1) && ready != 0)
         model.fail($sformatf("fetch_ready %b during the core reset", ready));
       if (progress_check) check_progress();
+      if (order_check) check_meeting_order();
     end
     model.record_ready(cycle, ready);
 
@@ -357,6 +377,95 @@ module balta_ibuf_tb;
     model.sample_inputs(cycle + 1, fetch_valid === 1'b1, int'(fetch_thread), int'(fetch_count), fetch_address, fetch_tag, fetch_instr,
                         flush_valid, ready);
     finish_on_errors();
+  endfunction
+
+  // The record of the second group is cleared by a core reset, and the cut-short flags are unknown until each
+  // thread of the pair has shown a share.
+  function automatic void order_reset();
+    order_reset_decisive = order_second == 1;
+    order_second = 0;
+    order_cut = '{-1, -1};
+    order_after_reset = 1'b1;
+  endfunction
+
+  // The meeting-order rows carry a branch marker in encoding bit 28 and end every row with a branch. Each window
+  // then ends at the next branch, so a share that stops short of a marked instruction was cut short.
+  function automatic void check_meeting_order();
+    int count;
+    int shares;
+    int owner [2];
+    int last_slot [2];
+
+    count = 0;
+    while (count < SLOTS && dispatch_valid[count] === 1'b1) count++;
+    shares = 0;
+    for (int j = 0; j < count; j++) begin
+      int t;
+      t = int'(dispatch_thread[3*j +: 3]);
+      if (shares == 0 || owner[shares-1] != t) begin
+        if (shares == 2) begin
+          model.fail($sformatf("meeting order: third share (thread %0d at slot %0d)", t, j));
+          return;
+        end
+        owner[shares] = t;
+        shares++;
+      end
+      last_slot[shares-1] = j;
+    end
+    for (int s = 0; s < shares; s++) begin
+      if (owner[s] != order_thread[owner[s] % 2]) begin
+        model.fail($sformatf("meeting order: thread %0d dispatched beside threads %0d and %0d", owner[s], order_thread[0], order_thread[1]));
+        return;
+      end
+    end
+    if (shares == 2 && owner[0] % 2 == owner[1] % 2) return;
+
+    // first place
+    if (shares == 2) begin
+      int     first;
+      int     expected;
+      longint gap;
+      string  reason;
+      first = owner[0] % 2;
+      gap = cycle - order_last_meeting;
+      expected = -1;
+      if (priority_shadow[2*order_thread[0] +: 2] != priority_shadow[2*order_thread[1] +: 2] || order_cut[0] < 0 || order_cut[1] < 0) begin
+        order_unjudged++;
+      end else if (order_cut[0] != order_cut[1]) begin
+        expected = order_cut[0] == 1 ? 0 : 1;
+        reason = $sformatf("it alone was cut short at its last window");
+        order_rule2++;
+        if (expected != order_second) order_rule2_decisive++;
+      end else begin
+        expected = order_second;
+        reason = order_cut[0] == 1 ? "both were cut short" : "neither was cut short";
+        if (order_after_reset) begin
+          reason = {reason, " and this is the first meeting after a core reset"};
+          order_reset_first++;
+          if (order_reset_decisive) order_reset_checked++;
+        end else begin
+          reason = {reason, $sformatf(" and group %0d was second at the previous meeting, %0d cycles before", order_second, gap)};
+          if (gap % 2 == 0) order_even_gap++;
+        end
+        if (order_cut[0] == 1) order_both++;
+        else order_neither++;
+      end
+      if (expected >= 0 && first != expected)
+        model.fail($sformatf("meeting order: thread %0d went first, thread %0d should have, because %s", owner[0],
+                             order_thread[expected], reason));
+      order_after_reset = 1'b0;
+      order_second = 1 - first;
+      order_last_meeting = cycle;
+    end
+
+    // cut-short flags as D wrote them
+    for (int s = 0; s < shares; s++) begin
+      bit complete;
+      complete = dispatch_uop[96*last_slot[s] + 28] === 1'b1;
+      if (!complete && dispatch_parity_error[last_slot[s]] !== 1'b1)
+        model.fail($sformatf("meeting order: share of thread %0d cut short at slot %0d without a parity error", owner[s], last_slot[s]));
+      order_cut[owner[s] % 2] = complete ? 0 : 1;
+    end
   endfunction
 
   function automatic void check_progress();
@@ -1749,6 +1858,161 @@ module balta_ibuf_tb;
     check_counters(1'b0);
   endtask
 
+  // meeting order: "b" a branch, "x" a single uop with an encoding parity error, "1" any other single uop
+  function automatic fetch_row_t order_row(int t, string kinds);
+    fetch_row_t row;
+    row.thread = 3'(t);
+    row.count = 4'(kinds.len());
+    row.address = program_of[t].pc;
+    row.tag = program_of[t].tag;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (k < kinds.len()) begin
+        logic [11:0] predecode;
+        logic [45:0] instruction;
+        bit          branch;
+        branch = kinds[k] == "b";
+        predecode = {6'($urandom), 6'b0} | (branch ? BRANCH : 12'h000);
+        program_of[t].sequence_number++;
+        instruction = make_instruction({3'(t), branch, 12'(program_of[t].sequence_number), 16'($urandom)}, predecode, 1'b0, 1'b0);
+        if (kinds[k] == "x") instruction[44] = ~instruction[44];
+        row.block[46*k +: 46] = instruction;
+      end else begin
+        row.block[46*k +: 46] = {14'($urandom), 32'($urandom)};
+      end
+    end
+    program_of[t].tag = program_of[t].tag + 16'd1;
+    program_of[t].pc = program_of[t].pc + 48'(4 * kinds.len());
+    return row;
+  endfunction
+
+  // each window of the shape gets a parity error in one of its plain slots at the given rate
+  function automatic void order_rows(int g, int count, string shape, int error_percent);
+    for (int i = 0; i < count; i++) begin
+      string text;
+      int    from;
+      text = shape;
+      from = 0;
+      for (int k = 0; k < text.len(); k++) begin
+        if (text[k] != "b") continue;
+        if (k > from && $urandom_range(99) < error_percent) text.putc($urandom_range(k - 1, from), "x");
+        from = k + 1;
+      end
+      order_queue[g].push_back(text);
+    end
+  endfunction
+
+  // Writes alternate between the groups, starting with group lead. A slot whose thread is not ready stays empty,
+  // so the other group keeps its rate.
+  task automatic order_traffic(int lead);
+    int slot;
+    take_fetch();
+    slot = 0;
+    while ((order_queue[0].size() != 0 || order_queue[1].size() != 0) && slot < 1000) begin
+      int g;
+      g = (lead + slot) % 2;
+      fetch_valid = 1'b0;
+      if (order_queue[g].size() != 0 && fetch_ready[order_thread[g]] === 1'b1) put_row(order_row(order_thread[g], order_queue[g].pop_front()));
+      core_wait(1);
+      slot++;
+    end
+    fetch_valid = 1'b0;
+    give_fetch();
+    if (slot >= 1000) model.fail("meeting order: rows left unwritten");
+    drain(400);
+  endtask
+
+  // Group 0 is picked alone, then group 1 alone, and then both meet once, so each thread's cut-short flag is known
+  // at that meeting.
+  task automatic order_single_meeting();
+    order_queue[0] = '{"111b", "111b"};
+    order_queue[1] = '{"111b111b"};
+    order_traffic(0);
+  endtask
+
+  task automatic order_phase(int lead, int count, string shapes [2], int error_percent [2]);
+    for (int g = 0; g < 2; g++) order_rows(g, count, shapes[g], error_percent[g]);
+    order_traffic(lead);
+  endtask
+
+  task automatic order_setup(int level);
+    bit [7:0]    pair;
+    logic [15:0] levels;
+    pair = 8'((1 << order_thread[0]) | (1 << order_thread[1]));
+    levels = 16'((level << (2 * order_thread[0])) | (level << (2 * order_thread[1])));
+    set_credits(pair, 250, 250, 250, 250);
+    set_levels(levels);
+  endtask
+
+  task automatic run_meeting_order();
+    string shapes [2];
+    int    errors [2];
+
+    // runs after the parity run, from a core reset of its own
+    core_reset_pulse(CORE_RESET_CYCLES);
+    after_core_reset();
+    apb_wait(6);
+    backend.delay_min = 2;
+    backend.delay_max = 5;
+    order_thread = '{2, 5};
+    order_setup(2);
+    order_check = 1'b1;
+
+    // first meeting after the reset
+    order_single_meeting();
+
+    // one group every cycle and the other every second cycle, nothing cut short
+    shapes = '{"111b111b", "111b"};
+    errors = '{0, 0};
+    order_phase(0, 24, shapes, errors);
+    shapes = '{"111b", "111b111b"};
+    order_phase(1, 24, shapes, errors);
+
+    // cut short in one group, then in the other, then in both
+    shapes = '{"111b111b", "111b"};
+    errors = '{50, 0};
+    order_phase(0, 32, shapes, errors);
+    errors = '{0, 60};
+    order_phase(0, 32, shapes, errors);
+    errors = '{60, 60};
+    order_phase(0, 32, shapes, errors);
+    shapes = '{"111b", "111b111b"};
+    order_phase(1, 32, shapes, errors);
+
+    // both every cycle
+    shapes = '{"111b111b", "111b111b"};
+    errors = '{50, 50};
+    order_phase(0, 32, shapes, errors);
+    errors = '{90, 90};
+    order_phase(1, 32, shapes, errors);
+
+    // Group 0 must have been first at the last meeting before the core reset, so that a record kept through the
+    // reset puts group 1 first at the next meeting.
+    for (int attempt = 0; attempt < 3 && order_second != 1; attempt++) order_single_meeting();
+    if (order_second != 1) model.fail("meeting order: group 0 never went first ahead of the core reset");
+    core_reset_pulse(CORE_RESET_CYCLES);
+    after_core_reset();
+    apb_wait(6);
+    order_thread = '{6, 3};
+    order_setup(3);
+    order_single_meeting();
+    shapes = '{"111b111b", "111b"};
+    errors = '{40, 40};
+    order_phase(0, 24, shapes, errors);
+    order_check = 1'b0;
+
+    $display("meeting order: %0d meetings with one thread cut short (%0d of them against the alternation), %0d with neither, %0d with both",
+             order_rule2, order_rule2_decisive, order_neither, order_both);
+    $display("meeting order: %0d of the alternating meetings after an even gap, %0d first meetings after a core reset (%0d after a record of group 1), %0d not judged",
+             order_even_gap, order_reset_first, order_reset_checked, order_unjudged);
+    if (order_rule2_decisive < 20) model.fail("meeting order: fewer than 20 meetings with one thread cut short against the alternation");
+    if (order_neither < 50) model.fail("meeting order: fewer than 50 meetings with neither thread cut short");
+    if (order_both < 8) model.fail("meeting order: fewer than 8 meetings with both threads cut short");
+    if (order_even_gap < 40) model.fail("meeting order: fewer than 40 alternating meetings after an even gap");
+    if (order_reset_first < 2 || order_reset_checked < 1)
+      model.fail("meeting order: the first meeting after a core reset was not seen twice, once after a record of group 1");
+    check_counters(1'b0);
+  endtask
+
   task automatic run_xcheck();
     start_up(1'b0);
     backend.delay_min = 2;
@@ -1789,7 +2053,10 @@ module balta_ibuf_tb;
       "credits": run_credits();
       "flush": run_flush();
       "full": run_full();
-      "parity": run_parity();
+      "parity": begin
+        run_parity();
+        run_meeting_order();
+      end
       "apb": run_apb();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
