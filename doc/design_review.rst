@@ -171,7 +171,8 @@ named by their plusargs. A run marked open has not been made yet.
      - The thread that was cut short goes first only when it alone was.
        Otherwise the group that was second the last time two windows met
        goes first.
-     - ``parity`` (meeting order after its core reset), ``random`` seed 2
+     - ``parity`` (meeting order after its core reset). ``random`` seed 2
+       passes on a design that alternates by cycle, so it does not cover it.
    * - SR-3
      - With two reset synchronizer flops, the only earlier stage for
        ``fetch_ready`` is the first, which samples the pin and can be
