@@ -92,3 +92,11 @@ min = 8.0
 [[goal]]
 figure = "bench_fetch_to_dispatch_cycles"
 max = 7
+
+# outline at RTL freeze: the synthesized cells and macros at 62% starting
+# utilization in a 2.2:1 rectangle give a die of about 20,200 um2; the bounds
+# allow about one point of utilization either way
+[[goal]]
+figure = "die_area_um2"
+min = 19800
+max = 20600
