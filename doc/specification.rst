@@ -6,7 +6,7 @@ Balta-IBUF is the instruction buffer and dispatch group former of one core.
 It holds the fetched instructions of eight hardware threads and forms one
 dispatch group of up to eight 96-bit uops per core cycle. It is one flat
 block in ASAP7, timed at 1.1 GHz at the SS corner (0.63 V, 100 C), with 36 SRAM
-macros and about 78,000 placed cells (estimate). The top module is
+macros and about 63,000 placed cells. The top module is
 ``balta_ibuf``. Its ports, data formats and registers are specified in
 *Balta-IBUF interface*.
 
@@ -562,11 +562,15 @@ The lane banks are 33.6 um deep and the row-store stacks 56 um.
 Logic
 -----
 
-Each group's rotator and crack logic lie directly south of its macros. The
-credit logic and the packing crossbar lie in the south centre, under the
-dispatch pins. The fetch registers lie along the south edge under their pins,
-and every south pin sits above the register that drives or receives it. The
-APB logic lies in the centre between the two groups, under the north pins.
+The logic is placed by the timing-driven placer, without fences or regions.
+Only the macro keep-outs and the soft blockages over the pin channels steer
+it. In the routed layout, the rotators and cracking logic of both groups lie
+directly south of the macro band around its centre, next to the row-store
+stacks. The packing crossbar lies in the south centre under the dispatch pins,
+with the credit logic east of it. The pointers and pick logic of both groups
+lie in the west half among the fetch logic and the row table, and the
+settings registers and the APB slave at the east end. The README's layout
+picture shows the cells shaded by unit.
 
 Pin edges
 ---------
@@ -628,15 +632,51 @@ Sizes and margins
 Area
 ----
 
-The core area follows from about 10,000 um2 of cells (estimate) and
-4,204.9 um2 of macros at 62% utilization::
+The outline is sized from the synthesized design. At READ_WIDTH = 8,
+synthesis gives 53,292 cells (9,808 registers) of 6,844 um2. With the scan
+flops swapped in, the cells take 7,494 um2, and with 4,204.9 um2 of macros at
+62% starting utilization::
 
-   (10,000 + 4,205) / 0.62 = 22,910 um2
+   (7,494 + 4,205) / 0.62 = 18,869 um2
 
-A core of aspect 2.2 would be 224.5 um by 102.0 um. Because the die holds the
-aspect and adds the 2.16 um margin, the core is about 227 um by 101 um and the
-die about 231 um by 105 um. The lane banks take a third of the height and the
-row-store stacks a little over half.
+A core of aspect 2.2 would be 203.7 um by 92.6 um. On the site and row grid
+the core is 206.3 um by 91.5 um (18,886 um2, 61.9%), and with the 2.16 um
+margin the die is 210.7 um by 95.9 um (20,198 um2). The lane banks take a
+little over a third of the height and the row-store stacks a little under
+two thirds.
+
+Scan, the clock tree, hold buffers and timing repair bring the design to
+63,020 placed cells of 9,070 um2, so the core ends at 70% utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Cells
+     - Cell area (um2)
+     - Utilization
+   * - synthesis
+     - 53,292
+     - 6,844
+     -
+   * - floorplan, scan flops in
+     - 53,292
+     - 7,494
+     - 61.9%
+   * - routed and repaired
+     - 63,020
+     - 9,070
+     - 70.3%
+
+W moves only about a tenth of the cells. At W = 4 the RTL of the first
+sizing synthesized to 48,543 cells against 53,835 at W = 8, 10% fewer (run
+record *Sizing and first placement*), because the per-thread
+state (row counts, masks, pointers and free-row counters), the credit
+counters and the storage control do not depend on W, and the macros do not
+change. W only narrows the window registers, the rotators, the cracking logic
+and the packing crossbar. W = 8 is used, since a window of eight lets one
+group alone fill a dispatch group.
 
 Pin counts
 ----------
@@ -730,7 +770,7 @@ figures are estimates.
 
 The macro inputs need 50 ps of hold time (estimate) on about 2,170 pins
 (58 per lane macro, 78 per row store), at both corners. Hold buffers are
-limited to 7% of cell area, about 700 um2 on the estimate above. This is why
+limited to 7% of cell area, about 630 um2 of the routed cells. This is why
 the macro clock pins share the flops' tree and its skew limit, and why the
 flops that drive the macros sit close to them.
 
