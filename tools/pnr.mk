@@ -44,9 +44,9 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/2_place.stamp
 	  || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
 	@head -2 $(PNR_DIR)/2_place_timing.rpt
 
-$(PNR_DIR)/layout.png: $(PNR_DIR)/2_place.odb flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PNR_DIR)/2_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -5 $(PNR_DIR)/picture.log; exit 1; }
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --def $(PNR_DIR)/final.def --lef $(GDS_LEFS) --image $@ \
+	  --routed-image $(PNR_DIR)/layout_routed.png > $(PNR_DIR)/picture.log 2>&1 || { tail -5 $(PNR_DIR)/picture.log; exit 1; }
 
 CHECK_STAGE ?= place
 CHECK_DEF ?= $(PNR_DIR)/$(if $(filter floorplan,$(CHECK_STAGE)),1_floorplan,2_place).def
