@@ -25,6 +25,9 @@ step "engineering change stage" make eco THREADS="$threads"
 step "final database and GDS" make finish gds THREADS="$threads"
 step "equivalence of the routed netlist" make equivalence EQ_NETLIST=build/pnr/final.v THREADS="$threads"
 step "hand-off views" make views THREADS="$threads"
+step "views against the layout" make check-views THREADS="$threads"
+step "south pins of the final layout" python3 scripts/check_south_pins.py --def build/pnr/final.def
+step "south pins of the LEF abstract" python3 scripts/check_south_pins.py --lef build/views/balta_ibuf.lef
 
 wait_function() {
   wait "$function_job"
