@@ -6,7 +6,11 @@ The plan was reviewed against the requirements before design work. Each
 finding below comes with a concrete case that fails, and each fix is part of
 the plan and of *Balta-IBUF specification*. A second review of the fixed plan
 gave cases SR-1 to SR-5, which are fixed the same way. Testbench runs are
-named by their plusargs. A run marked open has not been made yet.
+named by their plusargs. A run marked open has not been made yet. For DR-2,
+SR-2 and SR-4, each run that the table names as covering the case was seen to
+fail on a copy of the design without the fix (test records *Cut-short thread
+first on a bad design*, *Meeting order on a bad design* and *Windows that end
+at stops, on a bad design*).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +40,9 @@ named by their plusargs. A run marked open has not been made yet.
      - A thread that was cut short goes first the next time its window
        meets the other group's window in D.
        Otherwise equal levels alternate, as refined by SR-2.
-     - ``random`` seed 2
+     - ``parity`` (meeting order after its core reset, meetings with one
+       thread cut short). ``random`` seed 2 passes on a design without the
+       cut-short rule, so it does not cover it.
    * - DR-3
      - T0 and T1 each take 4 issue and 4 completion credits per cycle. A
        2-bit return field gives back at most 3, so output falls to 6 uops per
@@ -191,7 +197,10 @@ named by their plusargs. A run marked open has not been made yet.
      - Serious
      - A stop mask and a begin0 bit are written with each row, and P ends
        windows at stops.
-     - ``random``, ``workload``
+     - ``workload_pair`` (bursts of one thread whose windows end at
+       ends-group and begins-group instructions), ``random`` and ``parity``
+       (group rules). ``workload`` has neither kind of instruction and passes
+       on a design without the fix.
    * - SR-5
      - A write of t is accepted at the edge at which a flush of t acts. The
        write is kept, but the free-row count is loaded with 16, so the

@@ -838,7 +838,10 @@ A run is selected with ``+test=NAME`` and the random runs take ``+seed=N``.
        gives the activity for power.
    * - ``workload_pair``
      - The same with one thread per group (threads 0 and 1). Prints
-       ``FIGURE pair_dispatch_uops_per_cycle``.
+       ``FIGURE pair_dispatch_uops_per_cycle``. Then bursts of patterned
+       rows, with each group alone and both together, check the uops of
+       every cycle against the window sizes. Three bursts of one thread
+       have windows that end at ends-group and begins-group instructions.
    * - ``latency``
      - Rows written into empty buffers of one group while two threads of the
        other group keep it busy, at equal and at unequal levels. Prints the

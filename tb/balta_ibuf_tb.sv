@@ -846,7 +846,7 @@ module balta_ibuf_tb;
 
   // Every thread of a group gets the same rows and is released at one credit-load edge. An empty pattern leaves
   // its group idle, so the other group sizes its windows to eight uops.
-  task automatic burst(string group_rows [2], int steady);
+  task automatic burst(string group_rows [2], int steady, int per_group = THREADS / 2);
     bit [7:0]         threads;
     string            kinds [2][$];
     ibuf_thread_model replay [THREADS];
@@ -860,7 +860,7 @@ module balta_ibuf_tb;
     threads = '0;
     for (int g = 0; g < 2; g++) begin
       split_rows(group_rows[g], kinds[g]);
-      if (kinds[g].size() != 0) for (int i = 0; i < THREADS / 2; i++) threads[2 * i + g] = 1'b1;
+      if (kinds[g].size() != 0) for (int i = 0; i < per_group; i++) threads[2 * i + g] = 1'b1;
     end
 
     // fill while blocked
@@ -1002,6 +1002,15 @@ module balta_ibuf_tb;
     burst(rows, 0);
     rows = '{"", "1111,2,111,21,11,211,1,2111"};
     burst(rows, 0);
+
+    // Windows that end at ends-group and begins-group instructions, with one thread alone in its group. A window
+    // that D has to cut there drops the thread's next windows, which shows as a short cycle.
+    rows = '{"11e11e11,e11e11e1,1e11e11e", ""};
+    burst(rows, 0, 1);
+    rows = '{"", "111g111,g1111,2g2e1"};
+    burst(rows, 0, 1);
+    rows = '{"11e,111,1e,2g,11111e", ""};
+    burst(rows, 0, 1);
 
     // random rows, both groups and each alone
     for (int i = 0; i < 6; i++) begin

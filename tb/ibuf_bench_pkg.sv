@@ -181,7 +181,7 @@ package ibuf_bench_pkg;
       return row;
     endfunction
 
-    // one row spelled out: 1 a single uop, 2 two uops, b a branch
+    // one row spelled out: 1 a single uop, 2 two uops, b a branch, e ends a group, g begins a group
     function fetch_row_t pattern_row(string kinds);
       fetch_row_t row;
       int count;
@@ -198,6 +198,8 @@ package ibuf_bench_pkg;
           if (chance(25)) predecode |= STORE_QUEUE;
           if (kinds[k] == "2") predecode |= TWO_UOPS;
           if (kinds[k] == "b") predecode |= BRANCH;
+          if (kinds[k] == "e") predecode |= ENDS_GROUP;
+          if (kinds[k] == "g") predecode |= BEGINS_GROUP;
           row.block[46*k +: 46] = make_instruction(next_encoding(), predecode, 1'b0, 1'b0);
         end else begin
           row.block[46*k +: 46] = {14'($urandom), 32'($urandom)};
