@@ -27,6 +27,12 @@ module ibuf_sram_64x64 (
     .gated_clk(write_clk)
   );
 
+  // no clock pulse without its enable
+  assert property (@(posedge read_clk) test_enable || read_enable !== 1'b0)
+    else $error("read clock pulsed with read_enable low");
+  assert property (@(posedge write_clk) test_enable || write_enable !== 1'b0)
+    else $error("write clock pulsed with write_enable low");
+
   fakeregfile_64x64 u_macro (
     .rdata_out(read_data),
     .raddr_in(read_address),
