@@ -2,53 +2,104 @@
 Balta-IBUF integration notes
 =============================
 
-Balta-IBUF is delivered as one hardened block for the core's floorplan. The
-views below are written from the final routed database by ``make views`` into
-``build/views``. The figures in these notes come from the layout of the clean
-sign-off run recorded in ``runs/clean_signoff.rst``.
+Balta-IBUF is delivered as one hardened block for the core's floorplan:
+an outline of 210.72 um by 95.85 um with 36 register file macros along its
+north edge, the fetch, credit and dispatch ports on its south edge facing the
+decode and rename block, and an APB slave for its settings. It runs at
+1.1 GHz at the SS corner on ``core_clk`` and at 200 MHz on ``apb_clk``.
+Release 1.0 is commit 10d2212. Every figure in these notes comes from
+its release run, in which ``make signoff`` rebuilt the block from a clean
+checkout and an empty build folder (run record *Release 1.0*), unless a
+section names another run.
 
 Views
 =====
+
+``make views`` writes the views from the final routed database into
+``build/views``, and ``make check-views`` checks them against the layout.
+Both run inside ``make signoff``, so the views of a release come from the same
+layout that the sign-off command passed. Nothing in ``build/`` is committed,
+and every view is rebuilt from the commit.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - File
-     - Content
+     - Content and how it is made
    * - ``balta_ibuf.gds``
-     - Layout, with the cells of the kit merged in. The register file macros
-       have no layout of their own and stay as empty cells.
+     - Layout of the final database, streamed with the kit's cell layouts
+       merged in. The register file macros have no layout of their own and
+       stay as empty cells named after the macro.
    * - ``balta_ibuf.lef``
-     - Abstract with the outline, every signal pin, the M9 supply pins and an
-       obstruction over each layer in use.
+     - Abstract written by the router from the final database: the outline,
+       every signal pin with its shape and layer, the M9 supply pins and an
+       obstruction over each routing layer in use.
    * - ``balta_ibuf.v``
-     - Final netlist, without fill and tap cells.
+     - Final netlist from the router, scan chains included, without fill
+       and tap cells.
    * - ``balta_ibuf.spef``
-     - Parasitics extracted after routing with the kit's extraction rules.
-   * - ``balta_ibuf_func_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Timing models of the functional mode, one corner each, with
-       ``scan_en`` held at 0.
+     - Parasitics that the flow extracted after routing with the kit's
+       extraction rules.
+   * - ``balta_ibuf_func_ss.lib``, ``_func_tt.lib``, ``_func_ff.lib``
+     - Timing models of the functional mode, written from the final database
+       and its SPEF with ``scan_en`` held at 0.
+   * - ``balta_ibuf_shift_ss.lib``, ``_shift_ff.lib``
+     - Timing models of shift mode, with ``scan_en`` held at 1 and both
+       clocks at 10 ns.
    * - ``balta_ibuf_func.sdc``, ``balta_ibuf_shift.sdc``
      - Constraints of the netlist in each mode, as the flow read them.
    * - ``clock_report.txt``
-     - Insertion delay per sink class and skew at SS and FF.
+     - Insertion delay per sink class and skew at SS and FF, from the
+       flow's SPEF.
 
 Each timing model is written in a session that loads one corner only,
 because with several corners loaded the fast model takes the slow
 clock-to-output delays and hides hold misses at the top. The models are
-written without the input driving cells of the block's SDC, so that the top
-times its own drivers once. Macro delays in every view rest on the typical-only
-SRAM model, derated by 10%, and are estimates.
+written from the constraints without their input driving cells, so that the
+top counts its own drivers once.
 
-The models have not been read into a top-level timing run, and the LEF has
-not been placed in a parent floorplan. Both are left to the first integration.
+The view check reads the LEF abstract and each timing model into a fresh
+timing session with a parent netlist of one instance of the block. It checks
+that every port of the RTL and every scan port has exactly one LEF pin, that
+each LEF pin has a Liberty pin of the same direction and width, and that the
+supply pins lie on M9 alone. It then times the parent with the port budgets
+below and compares the worst slack of each port group with the block's own
+timing of the routed layout at the same corner.
+In the release run every group agreed within 3.1 ps at SS, TT and FF in the
+functional mode and at SS and FF in shift mode, for setup and, at FF, for
+hold. At single ports the models read up to 5.3 ps of setup and 12.5 ps of
+hold worse than the block, never better.
+
+Three differences between the models and the block must be known at the top:
+
+* The models' setup and hold arcs carry the block's 5% derates, but their
+  clock-to-output arcs do not. The top must derate the block instance like a
+  cell, or its outputs read about 25 ps better than the block at SS.
+* The reset pins are bounded inside the block by a maximum delay of one
+  ``core_clk`` period to their synchronizers, which the models turn into a
+  setup arc against the clock. The top must keep its own bound on the reset
+  nets.
+* Hold at an input port reads up to 6 ps worse in the SS models than in the
+  block, on the safe side. The check judges hold at FF only.
+
+Rebuilding
+==========
+
+From a checkout with the tools of ``tools/README.rst`` installed::
+
+   make gds THREADS=8          # synthesis, layout and GDS, about 6 minutes
+   make views check-views THREADS=8
+   make signoff                # everything above and the whole sign-off, about 30 minutes
+
+The flow runs at a fixed thread count and repeats exactly at it. A stage runs
+again only when the content of its inputs changes.
 
 Outline and pins
 ================
 
-The outline is 210.72 um by 95.85 um. Signal pins alternate between M5 and
-M7 on the north and south edges, and none lie on the east or west edges.
+Signal pins alternate between M5 and M7 on the north and south edges, and
+none lie on the east or west edges.
 
 .. list-table::
    :header-rows: 1
@@ -63,59 +114,230 @@ M7 on the north and south edges, and none lie on the east or west edges.
        ``core_rst_n``
    * - North
      - 116
-     - ``apb_*``, ``scan_*``
+     - ``apb_*``, ``scan_*``, ``apb_clk``, ``apb_rst_n``
 
-The south order is frozen with the RTL and is listed pin for pin in
-``flow/south_pins.txt``. The neighbour's pins must follow the same order.
+The south order is the decode and rename block's pin order. It is frozen
+with the RTL in ``flow/south_pins.txt``, one pin a line from west to east, and
+may change only together with that block. ``core_clk`` is on M7 at the exact
+middle of the south edge. The order, edge and layer of every south pin are
+checked against the file on the placed layout, on the final DEF and on the
+LEF abstract of every ``make signoff``.
+
+Port budgets
+============
+
+Each port is timed against the clock in the table, with the outside delay
+counted from the mean arrival of that clock at the block's registers (the
+clock section gives it). The block's side of each budget is in the
+specification, section *Timing budget*. Every port has a minimum outside
+delay of 0, and every output is loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - Ports
+     - Clock
+     - Outside, func (ps)
+     - Outside, shift (ps)
+     - Direction
+   * - ``fetch_*`` inputs
+     - ``core_clk``
+     - 410
+     - 410
+     - in
+   * - ``fetch_ready``
+     - ``core_clk``
+     - 365
+     - 365
+     - out
+   * - ``credit_*``, ``flush_*``
+     - ``core_clk``
+     - 500
+     - 500
+     - in
+   * - ``dispatch_*``
+     - ``core_clk``
+     - 365
+     - 365
+     - out
+   * - ``apb_p*``
+     - ``apb_clk``
+     - 2,000
+     - 2,000
+     - in and out
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``, ``scan_en``
+     - ``core_clk``
+     - 410 in, 365 out
+     - 3,000
+     - in and out
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``apb_clk``
+     - 2,000
+     - 3,000
+     - in and out
+   * - ``core_rst_n``, ``apb_rst_n``
+     - own clock
+     - at most 909 to the synchronizer, no hold check
+     - same
+     - in
+
+The clock period is 909 ps for ``core_clk`` and 5 ns for ``apb_clk`` in the
+functional mode, and 10 ns for both in shift mode. The uncertainty is 27 ps
+for setup and 8 ps for hold.
 
 Clocks
 ======
 
 ``core_clk`` enters at the middle of the south edge and ``apb_clk`` on the
-north edge. The insertion delays below are measured from the clock pins with
-the extracted parasitics.
+north edge over the centre. One tree on ``core_clk`` serves the flops, the
+clock gates and the 72 macro clock pins. The insertion delays below are
+measured from the clock pins with the sign-off parasitics by the project's
+clock report in the release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 32 12 28 28
 
-   * - Clock and sinks
-     - SS (ps)
-     - FF (ps)
-   * - ``core_clk``, flops and macro clock pins
-     - 215.7 to 254.5
-     - 121.3 to 148.3
-   * - ``apb_clk``, flops
-     - 119.7 to 121.6
-     - 65.3 to 67.5
+   * - Sink class
+     - Sinks
+     - SS min, mean, max (ps)
+     - FF min, mean, max (ps)
+   * - flops, not gated
+     - 1,398
+     - 219.3, 229.1, 237.6
+     - 126.1, 132.4, 138.5
+   * - flops behind clock gates
+     - 8,326
+     - 217.0, 228.7, 239.6
+     - 121.4, 131.8, 141.5
+   * - macro ``rclk``
+     - 36
+     - 229.4, 240.5, 254.4
+     - 130.7, 140.3, 148.7
+   * - macro ``wclk``
+     - 36
+     - 228.7, 238.9, 254.5
+     - 130.6, 138.5, 148.6
+   * - ``apb_clk`` flops
+     - 84
+     - 120.7, 121.5, 122.9
+     - 66.2, 67.7, 68.2
 
-The port constraints refer to the mean arrival of the block's own registers
-at each port group, so the top balances its registers against these
-insertion delays. The budgets of each port are given in the specification,
-section *Timing budget*.
+The skew over the flops and macro clock pins of ``core_clk`` is 37.5 ps at SS
+and 27.3 ps at FF, and over the flops of ``apb_clk`` 2.2 ps and 1.9 ps. The
+macro clock pins are the latest sinks, about 10 ps after the mean of the flops.
 
-Supply
-======
-
-VDD and VSS are on 39 M9 straps each, 1.6 um wide at a pitch of 5.4 um across
-the whole outline. The block's static drop is 1.0% of the supply when the
-straps are held ideal along their length, so 1.5% of the 2.5% limit remains
-for the parent. Fed only at bumps of 16 um on a 50 um grid per net, the drop
-inside the block rose to 4.0% on VSS, so the parent must feed the straps
-along their length or place its bumps closer. These figures use the
-typical-only SRAM model and are estimates.
+The port budgets count from the mean arrival of each clock at the
+registers, as the sign-off command measures it: 212.1 ps for ``core_clk``
+and 113.7 ps for ``apb_clk`` at SS, 154.7 ps and 81.3 ps at TT, and 122.6 ps
+and 63.4 ps at FF. A top that clocks its own registers at these arrivals sees
+the budgets as stated.
 
 Test
 ====
 
-Sixteen scan chains run from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to
-14 shift on ``core_clk`` and chain 15 on ``apb_clk``. ``scan_en`` opens every
-clock gate and selects the scan input of every flop. The shift SDC times
-shift at a period of 10 ns with 3 ns outside the block on each scan port.
+Every flip-flop is a scan flop. Sixteen chains run from ``scan_in[n]`` to
+``scan_out[n]``, both ends at the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverting
+   * - 0 to 14
+     - ``core_clk``
+     - 648 or 649
+     - chains 3, 7, 11 and 14 deliver the complement of what was shifted in
+   * - 15
+     - ``apb_clk``
+     - 84
+     - no
+
+In shift mode ``scan_en`` is 1, which selects the scan input of every flop
+and opens every clock gate, and both clocks run at 10 ns. In the functional
+mode ``scan_en`` must be 0. The block has no separate test-mode pin, and its
+scan ports are not connected to any logic outside the chains. A shift of
+every chain through the final netlist is simulated in each ``make signoff``.
+The chains were not given to an ATPG tool, and no fault coverage is known.
 
 Resets
 ======
 
-``core_rst_n`` and ``apb_rst_n`` are asynchronous and each passes a
-synchronizer of its own clock. Their minimum lengths are given in the
-specification, section *Minimum lengths*.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Reset
+     - Clock
+     - Synchronizer
+     - Minimum low time
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 3 flops
+     - 36 ``core_clk`` cycles and 6 ``apb_clk`` cycles
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 2 flops
+     - 4 ``apb_clk`` cycles
+
+Both resets are active low and asynchronous at the pins. Each is taken in by
+its synchronizer, and the block's flops reset synchronously from it, so both
+clocks must run during a reset. The specification, section *Minimum lengths*,
+derives the low times. After ``core_rst_n`` rises, ``fetch_ready`` rises
+within 4 core cycles.
+
+Supply
+======
+
+VDD and VSS are on 39 M9 straps each, 1.6 um wide at a pitch of 5.4 um
+across the whole outline. The block's static drop is 1.02% of the supply
+(sign-off ``ir`` check of the release run) with the straps held ideal along
+their length, which is how the parent is expected to feed them, so 1.48% of
+the 2.5% limit remains for the parent's grid and bumps. Fed only at bumps of
+16 um on a 50 um grid per net, the drop inside the block rose to 3.99% on
+VSS (run record *Clean sign-off*), so the parent must strap over the M9 pins
+along their length or place its bumps closer. The drop includes 1.2 mW for
+each macro on top of its Liberty power and is an estimate.
+
+Macro model
+===========
+
+The register file macros have a typical timing view only. Their delays are
+derated by 10% in both directions at every corner, and every path to or from
+a macro, the timing models' macro arcs and the macro power are estimates.
+The macros have no layout in the GDS. A parent that uses other memories of
+the same footprint and pins must time the block again with their views.
+
+Known weaknesses
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Item
+     - Figure
+     - Run
+   * - IR drop with bumps at 50 um instead of full straps
+     - VSS 3.99%, over the 2.5% limit
+     - run record *Clean sign-off*, IR experiment
+   * - Macro timing and power from a typical-only model
+     - 107.4 mW of the 121.3 mW total is macro power (estimate)
+     - release run, ``power`` check
+   * - Smallest hold margin, flop to macro at FF
+     - 14.4 ps
+     - release run, project hold check
+   * - Hold slack of the whole block at FF
+     - 6.4 ps on a scan input link, a small margin if flat timing at the
+       top reads hold inside the block a few picoseconds worse
+     - release run, ``slack`` check
+   * - Timing models not yet read by the core's own top-level timing
+     - checked only against the block's timing by the view check
+     - release run, view check
+   * - Scan chains without ATPG
+     - no fault coverage figure
+     - none

@@ -82,3 +82,21 @@ used RTL that was not yet committed, and are kept for what they decided.
      - 0
      - 9,070
      - *Clean sign-off*
+   * - clean ``make signoff``, commit b0b2319, outline goal judged
+     - sign-off
+     - +41.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,070
+     - *Worst paths*
+   * - release 1.0, ``make signoff`` with ``--release``, commit 10d2212
+     - sign-off
+     - +41.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 9,070
+     - *Release 1.0*

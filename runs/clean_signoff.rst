@@ -43,8 +43,8 @@ Two more clean runs followed on fresh clones, with the same layout, because
 later commits changed what ``make signoff`` runs. The run at commit 80a512d
 added the hand-off views step and ended with SIGNOFF PASS (29 checks) and 10
 of 10 own steps. The run at commit 5b6f3ec, whose testbench ends the
-``parity`` run with the meeting-order check, is the sign-off record of the
-release. It ended with ``SIGNOFF PASS balta_ibuf: 29 passed``, ``record`` 18
+``parity`` run with the meeting-order check, was the sign-off record until
+release 1.0 (run record *Release 1.0*). It ended with ``SIGNOFF PASS balta_ibuf: 29 passed``, ``record`` 18
 of 18, the same figures, and 28 of 30 and 20 of 20 mutants caught.
 
 IR drop with bumps
