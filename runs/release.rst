@@ -109,3 +109,10 @@ pins. The DRC deck ran on 44 of the die's 220 windows. Equivalence was
 compared with ``scan_en`` at 0 and without the scan outputs. Power comes from
 a run without cell delays, so glitch power is left out. The timing models
 were checked against the block, not in the core's own top level.
+
+CI
+==
+
+``.ci/run`` ran on another fresh clone of commit 10d2212 with an empty
+``HOME`` and ``CI=true``. All 16 steps passed in 11 minutes 55 seconds, the
+views check and both south pin checks among them.
