@@ -6,11 +6,14 @@ The plan was reviewed against the requirements before design work. Each
 finding below comes with a concrete case that fails, and each fix is part of
 the plan and of *Balta-IBUF specification*. A second review of the fixed plan
 gave cases SR-1 to SR-5, which are fixed the same way. Testbench runs are
-named by their plusargs. A run marked open has not been made yet. For DR-2,
-SR-2 and SR-4, each run that the table names as covering the case was seen to
-fail on a copy of the design without the fix (test records *Cut-short thread
-first on a bad design*, *Meeting order on a bad design* and *Windows that end
-at stops, on a bad design*).
+named by their plusargs. A run marked open has not been made yet. Each run
+that the table names was seen to fail on a copy of the design without the
+fix, except where a row says otherwise (test records *Cut-short thread first
+on a bad design*, *Meeting order on a bad design*, *Windows that end at
+stops, on a bad design*, *Review rows DR-1 and DR-3 to DR-9 on bad designs*
+and *Review rows DR-10 to DR-16, SR-1, SR-3 and SR-5 on bad designs*).
+DR-11, DR-13 and DR-16 are cases of timing or of the flow, which no
+simulation shows, and DR-14 has no logic to take out.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +33,9 @@ at stops, on a bad design*).
      - P sizes each window in uops from two-uop masks in flip-flops, at
        most 4 when the other group also picks and 8 otherwise. D cuts only
        for credits and group rules.
-     - ``workload``, ``workload_pair``, ``latency``
+     - ``workload_pair`` (bursts with at most four uops beside another
+       share), ``random``, ``parity``. ``workload`` and ``latency`` pass on
+       a design without the fix.
    * - DR-2
      - All threads run straight-line code. First place alternates with a
        period of 2 cycles while replay and round robin repeat every 4, so
@@ -50,7 +55,7 @@ at stops, on a bad design*).
      - Serious
      - One return lane per group and class with a 4-bit count (0 to 15),
        48 pins.
-     - ``workload``
+     - ``workload``, ``workload_pair``, ``credits``
    * - DR-4
      - Row r holds 5 instructions, the read slot is 2 and row r+1 is full.
        One shift of the pair by 2 gives slots 2 to 7 of row r, and slots 5
@@ -58,14 +63,17 @@ at stops, on a bad design*).
      - Serious
      - Row r moves left by s and row r+1 right by cnt(r) - s. Each output
        slot selects by position.
-     - ``random``
+     - ``random`` (both seeds), ``parity``, ``full``, ``flush``. ``workload``
+       passes on a design without the fix.
    * - DR-5
      - T0's share ends on an ends-group instruction in slot 1 and T1 fills
        slots 2 to 5 behind it. Or T1's window starts with a begins-group
        instruction and lands in slot 2.
      - Serious
      - The second thread takes nothing in either case.
-     - ``random``, with an assertion on every dispatch group
+     - ``random`` (both seeds), with an assertion on every dispatch group,
+       and ``parity``. ``workload_pair`` passes on a design without the
+       fix.
    * - DR-6
      - Thread 4 has one free row and writes are offered at three
        consecutive edges. All three are accepted because the tail moves only
@@ -75,14 +83,15 @@ at stops, on a bad design*).
      - A free-row counter per thread, decremented at acceptance.
        ``fetch_ready`` is loaded from the next count. Pointers carry a wrap
        bit.
-     - ``full``
+     - ``full``, ``random``, ``parity``
    * - DR-7
      - Limit 32, 20 load credits outstanding, counter 12. A credit load
        writes 32, and the 20 returns then raise the counter to 52.
      - Serious
      - The credit load adds the new limit minus the old one in D's
        write-back. Counters are 9-bit signed.
-     - ``credits``
+     - ``credits``, ``random`` seed 2. Seed 1 passes on a design without the
+       fix.
    * - DR-8
      - A load with a flipped encoding bit is charged a load credit from its
        predecode, but the back end decodes another opcode and returns none.
@@ -92,7 +101,7 @@ at stops, on a bad design*).
      - An instruction with a parity error becomes one uop, charged 1 issue
        and 1 completion credit, and ends its thread's share. The back end
        returns exactly those.
-     - ``parity``
+     - ``parity``, ``random``
    * - DR-9
      - The core acknowledges a read and its reset then clears the read data
        while the acknowledge is in the APB synchronizer, so the read returns
@@ -112,7 +121,7 @@ at stops, on a bad design*).
      - A registered blocked flag per thread and class, set when D takes
        nothing for lack of that class and cleared by a return in it. The
        pick skips blocked threads.
-     - ``credits``
+     - ``credits``, ``apb``
    * - DR-11
      - The credit loop as planned is about 24 logic levels, about 1.29 ns in
        RVT at SS against 882 ps.
@@ -123,7 +132,9 @@ at stops, on a bad design*).
        same way.
      - Run records *Sizing and first placement* (placed timing at SS, D
        and P loops among the worst ends) and *First sign-off* (routed setup
-       +41.5 ps at SS).
+       +41.5 ps at SS). A design with the serial credit sum drives the same
+       outputs and passes every run, and no layout of it was made, so no run
+       covers the case.
    * - DR-12
      - The macro Liberty charges 1.345 pJ per edge on ``rclk`` and ``wclk``,
        about 5.9 mW per macro at 1.1 GHz before the 1.2 mW that sign-off
@@ -131,14 +142,19 @@ at stops, on a bad design*).
      - Serious
      - Each macro clock is gated by its enable. Straps and via arrays over
        the band are sized for about 10 mA per macro.
-     - Run record *First sign-off*: 121 mW on the workload, 107 mW of it in
-       the macros (estimate), and a static drop of 1.02%.
+     - Every run, for example ``workload``, on the SRAM wrappers' clock
+       assertion, which stops a design with free-running macro clocks at its
+       first edge. Run record *First sign-off*: 121 mW on the workload, 107 mW
+       of it in the macros (estimate), and a static drop of 1.02%; the power
+       of a design without the fix was not measured.
    * - DR-13
      - The 240 ps macro access, the rotator and a 33-bit parity tree do not
        fit in A.
      - Minor
      - Parity is checked in C.
-     - ``parity``
+     - Not covered. A design that checks parity in A drives the same
+       outputs and passes every run, ``parity`` included. The case is one of
+       timing, and no layout of that design was made.
    * - DR-14
      - The plan miscounted the macro clock pins and the APB pins.
      - Minor
@@ -151,14 +167,14 @@ at stops, on a bad design*).
        reset.
      - Minor
      - ``fetch_ready`` is cleared from an earlier synchronizer stage.
-     - ``reset_core``
+     - ``reset_core``, ``parity``, ``reset_apb``
    * - DR-16
      - With ``scan_en`` held at 1 in the flow, paths behind the kit's clock
        gate are untimed in shift and get no hold repair.
      - Minor
      - The flow leaves ``scan_en`` free. Sign-off's shift mode sets it to 1.
      - Run record *First sign-off*: shift mode setup +152 ps at SS and hold
-       +6.4 ps at FF.
+       +6.4 ps at FF. A flow that holds ``scan_en`` was not run.
    * - SR-1
      - After a core reset every limit is 0. A thread is picked, D finds no
        credit and sets its blocked flags. The credit load that follows raises
@@ -167,7 +183,8 @@ at stops, on a bad design*).
      - Serious
      - A credit load clears all four flags of each selected thread, and
        wins over a flag set at the same edge.
-     - ``credits``
+     - ``credits``, ``workload_pair``, ``full``, ``apb``, ``reset_core``,
+       ``reset_apb``
    * - SR-2
      - Two threads of equal level that were both cut short are not ordered.
        When the two groups' windows meet in D only every second cycle,
@@ -187,8 +204,10 @@ at stops, on a bad design*).
      - Serious
      - Three flops. ``fetch_ready`` is cleared from stage 2 and every other
        flop resets from stage 3.
-     - ``reset_core``. The synchronizer structure is checked by the sign-off
-       crossing check, which passed in the run of *First sign-off*.
+     - ``reset_core``, which sees a two-flop synchronizer only because
+       ``fetch_ready`` then changes one edge early. The synchronizer structure
+       is checked by the sign-off crossing check, which passed in the run of
+       *First sign-off*; it was not run on the two-flop design.
    * - SR-4
      - Straight-line code with an ends-group instruction every third
        instruction. P ends windows only at branches, so it sizes windows of
@@ -208,4 +227,4 @@ at stops, on a bad design*).
      - Serious
      - The flush loads 15 when a write of t is accepted at that edge, and
        16 otherwise.
-     - ``full``
+     - ``full``, ``random`` (both seeds)
