@@ -908,4 +908,7 @@ RTL freeze
 The RTL is frozen at commit a980031, after the whole sign-off run on its
 layout asked for no further RTL change. The south pin order of
 ``flow/south_pins.txt`` is frozen with it. A later RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. Commit 10d2212 added assertions
+on the macro clocks to the SRAM wrappers, because a mutant that holds a
+macro clock gate open survived every run. Synthesis ignores them, and the
+netlist is unchanged.
