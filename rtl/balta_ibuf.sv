@@ -182,7 +182,9 @@ module balta_ibuf #(
   logic [1:0][3:0]                   picked;
   logic [1:0][3:0][1:0]              advance_step;
   logic [1:0][3:0][2:0]              advance_slot;
-  logic [1:0]                        read_enable;
+  logic [1:0][7:0]                   even_read;
+  logic [1:0][7:0]                   odd_read;
+  logic [1:0][1:0]                   copy_read;
   logic [1:0][4:0]                   even_address;
   logic [1:0][4:0]                   odd_address;
   logic [1:0][5:0]                   first_address;
@@ -233,6 +235,28 @@ module balta_ibuf #(
   logic [1:0][2:0]                   new_head_slot;
   logic                              first;
   logic [1:0][8:0]                   take_count;
+
+  // Whether every slot of a window came from a macro clocked at its read: row r's slots from the
+  // lane macro of row r's parity with row-store copy 0, row r+1's from the other lane macro with
+  // copy 1. For assertions only.
+  function automatic logic window_clocked(input logic odd, input logic [2:0] start,
+                                          input logic [2:0] last, input logic full,
+                                          input logic [3:0] window_end, input logic [7:0] even_clocked,
+                                          input logic [7:0] odd_clocked, input logic [1:0] copy_clocked);
+    logic [3:0] head;
+    logic [3:0] length;
+    head           = 4'(last) - 4'(start) + 4'd1;
+    length         = full ? head + window_end : window_end - 4'(start);
+    window_clocked = copy_clocked[0];
+    for (int j = 0; j < READ_WIDTH; j++) begin
+      if (4'(j) < length && 4'(j) < head) begin
+        window_clocked = window_clocked && (odd ? odd_clocked[3'(start + 3'(j))] : even_clocked[3'(start + 3'(j))]);
+      end else if (4'(j) < length) begin
+        window_clocked = window_clocked && copy_clocked[1]
+                         && (odd ? even_clocked[3'(4'(j) - head)] : odd_clocked[3'(4'(j) - head)]);
+      end
+    end
+  endfunction
 
   for (genvar g = 0; g < 2; g++) begin : g_group
     logic [3:0][15:0][19:0] row_data;
@@ -300,7 +324,9 @@ module balta_ibuf #(
       .picked         (picked[g]),
       .advance_step   (advance_step[g]),
       .advance_slot   (advance_slot[g]),
-      .read_enable    (read_enable[g]),
+      .even_read      (even_read[g]),
+      .odd_read       (odd_read[g]),
+      .copy_read      (copy_read[g]),
       .even_address   (even_address[g]),
       .odd_address    (odd_address[g]),
       .first_address  (first_address[g]),
@@ -387,6 +413,12 @@ module balta_ibuf #(
       .c_second_tag  (c_second_tag[g]),
       .c_second_pc   (c_second_pc[g])
     );
+
+    // every slot that A takes into a window came from a macro clocked in P
+    a_slots_clocked: assert property (@(posedge core_clk) disable iff (reset !== 1'b0)
+      p_valid[g] |-> window_clocked(p_odd[g], p_start[g], p_last[g], p_full[g], p_end[g],
+                                    $past(even_read[g]), $past(odd_read[g]), $past(copy_read[g])))
+      else $error("group %0d took a window slot from a macro not clocked at its read", g);
   end
 
   // instruction storage
@@ -399,7 +431,9 @@ module balta_ibuf #(
     .write_last     (write_last),
     .write_instr    (write_instr),
     .write_row_data ({write_tag, write_address}),
-    .read_enable    (read_enable),
+    .even_read      (even_read),
+    .odd_read       (odd_read),
+    .copy_read      (copy_read),
     .even_address   (even_address),
     .odd_address    (odd_address),
     .first_address  (first_address),

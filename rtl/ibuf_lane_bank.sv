@@ -5,7 +5,8 @@ module ibuf_lane_bank (
   input  logic        write_odd,
   input  logic [4:0]  write_address,
   input  logic [45:0] write_data,
-  input  logic        read_enable,
+  input  logic        even_read,
+  input  logic        odd_read,
   input  logic [4:0]  even_address,
   input  logic [4:0]  odd_address,
   output logic [45:0] even_data,
@@ -15,7 +16,7 @@ module ibuf_lane_bank (
   ibuf_sram_32x46 u_even (
     .clk           (clk),
     .test_enable   (test_enable),
-    .read_enable   (read_enable),
+    .read_enable   (even_read),
     .read_address  (even_address),
     .read_data     (even_data),
     .write_enable  (write_enable && !write_odd),
@@ -26,7 +27,7 @@ module ibuf_lane_bank (
   ibuf_sram_32x46 u_odd (
     .clk           (clk),
     .test_enable   (test_enable),
-    .read_enable   (read_enable),
+    .read_enable   (odd_read),
     .read_address  (odd_address),
     .read_data     (odd_data),
     .write_enable  (write_enable && write_odd),

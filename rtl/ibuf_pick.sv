@@ -18,7 +18,9 @@ module ibuf_pick #(
   output logic [3:0]             picked,
   output logic [3:0][1:0]        advance_step,
   output logic [3:0][2:0]        advance_slot,
-  output logic                   read_enable,
+  output logic [7:0]             even_read,
+  output logic [7:0]             odd_read,
+  output logic [1:0]             copy_read,
   output logic [4:0]             even_address,
   output logic [4:0]             odd_address,
   output logic [5:0]             first_address,
@@ -32,6 +34,9 @@ module ibuf_pick #(
   output logic                   p_full,
   output logic [3:0]             p_end
 );
+
+  // most instructions in a window: four beside the other group's pick, else the read width
+  localparam int NARROW = WIDTH < 4 ? WIDTH : 4;
 
   // row record: begins-group of slot 0, last slot, stop mask, two-uop mask
   logic [3:0]        eligible;
@@ -50,6 +55,11 @@ module ibuf_pick #(
   logic [3:0]        next_open;
   logic [3:0][3:0]   window_end;
   logic [3:0]        chosen_row;
+  logic [3:0]        joins;
+  logic [3:0][7:0]   row_lanes;
+  logic [3:0][7:0]   next_lanes;
+  logic [3:0][7:0]   even_lanes;
+  logic [3:0][7:0]   odd_lanes;
 
   // eligible threads
   always_comb begin
@@ -58,8 +68,7 @@ module ibuf_pick #(
     end
   end
 
-  assign active      = |eligible;
-  assign read_enable = active;
+  assign active = |eligible;
 
   // level first, then the least recently picked thread
   // order bits: 0 (0,1) 1 (0,2) 2 (0,3) 3 (1,2) 4 (1,3) 5 (2,3), set when the lower index goes first
@@ -156,6 +165,24 @@ module ibuf_pick #(
       .next_full  (next_full[i])
     );
 
+    // Lanes that the window can take, from registered values only (read pointer, row counts and
+    // the stop at the end of row r), never from the sized window, which lies on the read pointer
+    // loop. Row r gives lanes s to last(r), row r+1 its first slots, and a lane of a partial row r
+    // can serve both. A stop or a uop limit that ends the window earlier leaves a lane clocked
+    // for nothing, which costs power only.
+    assign joins[i] = next_open[i] && !near_row[i][8 + near_row[i][18:16]];
+
+    always_comb begin
+      for (int l = 0; l < 8; l++) begin
+        row_lanes[i][l]  = 3'(l) >= read_slot[i] && 3'(l) <= near_row[i][18:16]
+                           && l < int'(read_slot[i]) + (other_active ? NARROW : WIDTH);
+        next_lanes[i][l] = joins[i]
+                           && l + int'(near_row[i][18:16]) + 1 < int'(read_slot[i]) + (other_active ? NARROW : WIDTH);
+      end
+      even_lanes[i] = read_row[i][0] ? next_lanes[i] : row_lanes[i];
+      odd_lanes[i]  = read_row[i][0] ? row_lanes[i] : next_lanes[i];
+    end
+
     always_comb begin
       if (!full[i]) begin
         advance_step[i] = 2'd0;
@@ -171,6 +198,22 @@ module ibuf_pick #(
         window_end[i]   = next_count[i];
       end
     end
+  end
+
+  // macro read clocks of the winner: lane macros of rows r and r+1, row-store copy 0 for row r
+  // and copy 1 for row r+1
+  always_comb begin
+    even_read = '0;
+    odd_read  = '0;
+    copy_read = {1'b0, active};
+    for (int i = 0; i < 4; i++) begin
+      even_read    = even_read | ({8{winner[i]}} & even_lanes[i]);
+      odd_read     = odd_read | ({8{winner[i]}} & odd_lanes[i]);
+      copy_read[1] = copy_read[1] | (winner[i] && joins[i]);
+    end
+    even_read    = even_read & {8{active}};
+    odd_read     = odd_read & {8{active}};
+    copy_read[1] = copy_read[1] && active;
   end
 
   // macro read addresses
@@ -208,6 +251,10 @@ module ibuf_pick #(
       p_end       <= window_end[winner_index];
     end
   end
+
+  a_lane_reads: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    $countones({even_read, odd_read}) <= (other_active ? NARROW : WIDTH))
+    else $error("group clocked %0d lane macros in one read", $countones({even_read, odd_read}));
 
   a_one_winner: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(winner));
 
