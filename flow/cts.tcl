@@ -32,12 +32,11 @@ set ::clock_tree_built 1
 source $::env(SDC_FILE)
 
 # repair at both corners
-# Setup keeps 10 ps for the routed wires, and hold keeps 5 ps for the step
-# from estimated to extracted parasitics.
+# Setup keeps 10 ps for the routed wires, and hold keeps the repair margin.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 

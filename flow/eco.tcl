@@ -17,13 +17,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # failing ends on extracted wires
-# Hold is held to a margin, because the sign-off extraction read up to a few
-# ps less hold at FF than this one on the row store write data.
+# Hold is held to the repair margin, because the sign-off extraction read up
+# to a few ps less hold at FF than this one on the row store write data.
 set failing {}
 foreach corner {ss ff} {
   foreach side {max min} {
     set slack [worst_slack -$side -scene $corner]
-    set floor [expr {$side eq "min" ? $ECO_HOLD_MARGIN : 0}]
+    set floor [expr {$side eq "min" ? $HOLD_MARGIN : 0}]
     if {$slack < $floor} {
       lappend failing [format "%s %s %.1f" $corner $side $slack]
     }
@@ -38,7 +38,7 @@ if {[llength $failing]} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  repair_timing -hold -hold_margin $HOLD_MARGIN
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $results/5_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \

@@ -132,6 +132,11 @@ set core_height [expr {(-$quadratic_b + sqrt($quadratic_b ** 2 + 4.0 * $CORE_ASP
   / (2.0 * $CORE_ASPECT_RATIO)}]
 set rows [expr {round($core_height * $dbu / $row_height)}]
 set sites [expr {round($core_target / $core_height * $dbu / $site_width)}]
+set held_outline [expr {$CORE_ROWS ne "" && $CORE_SITES ne ""}]
+if {$held_outline} {
+  set rows $CORE_ROWS
+  set sites $CORE_SITES
+}
 
 # A first outline at the target size gives the tracks that the macros'
 # pins must meet.
@@ -168,6 +173,12 @@ set core_height [expr {double($rows * $row_height) / $dbu}]
 set width_for_area [expr {$core_target / $core_height}]
 set width_for_aspect [expr {$CORE_ASPECT_RATIO * ($core_height + 2 * $CORE_MARGIN) - 2 * $CORE_MARGIN}]
 set sites [expr {round(sqrt($width_for_area * $width_for_aspect) * $dbu / $site_width)}]
+if {$held_outline} {
+  if {$rows != $CORE_ROWS} {
+    error "the held outline's $CORE_ROWS rows leave the lane banks short of the core top"
+  }
+  set sites $CORE_SITES
+}
 
 # core_clk sits exactly at the middle of the south edge, on a track of its
 # layer, so the east margin grows by less than two tracks.

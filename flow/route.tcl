@@ -32,7 +32,7 @@ report_stage $results/4_route_global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $HOLD_MARGIN
 repair_design
 detailed_placement
 global_route -end_incremental

@@ -32,6 +32,11 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7*}
 # floorplan
 set CORE_UTILIZATION 62
 set CORE_ASPECT_RATIO 2.2
+# The outline is held at release 1.0's, a core of 339 rows of 3,821 sites,
+# which these two settings size from 1.0's netlist. Left empty, the outline
+# follows CORE_UTILIZATION and CORE_ASPECT_RATIO.
+set CORE_ROWS 339
+set CORE_SITES 3821
 set CORE_MARGIN 2.16
 set MACRO_HALO 2.0
 set MACRO_CHANNEL_MAX 10.0
@@ -71,5 +76,8 @@ set PLACE_DENSITY 0.76
 set SETUP_SLACK_TARGET -45
 set REPORT_PATH_COUNT 20
 
-# engineering change
-set ECO_HOLD_MARGIN 5
+# hold repair
+# Every repair keeps 15 ps of hold slack at SS and FF, so that at least 10 ps
+# remain after sign-off's extraction and inside the core's flat timing, which
+# reads hold inside a block a few ps worse than the block alone.
+set HOLD_MARGIN 15
