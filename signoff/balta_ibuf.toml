@@ -77,3 +77,18 @@ reason = "held by the core side from before the acknowledge rises until the next
 
 [power]
 workload = "test=workload"
+
+# release 1.1: each macro's read clock follows the lanes that the window can take
+[[goal]]
+figure = "power_mw"
+max = 95
+
+# design review PR-1: one macro per lane dispatches stale instructions from a partial row
+[[fault]]
+patch = "tests/cases/review_pr1_one_macro_per_lane.patch"
+fails = "bench"
+
+# a read clock gate held open by its test enable trips the wrappers' clock assertions
+[[fault]]
+patch = "tests/cases/clock_gate_test_enable_mutant.patch"
+fails = "bench"
