@@ -8,7 +8,7 @@ CLASSES = [
     "p_read_pointer_loop", "p_window_sizing", "d_credit_loop", "d_decision_into_x_selects",
     "macro_data_into_rotators", "c_compaction", "x_packing", "f_accept_and_free_rows",
     "fetch_in", "fetch_ready_out", "credit_and_flush_in", "dispatch_out", "apb_in", "apb_out",
-    "apb_to_core_crossing", "core_to_apb_crossing", "flop_to_macro", "macro_to_flop",
+    "apb_to_core_crossing", "core_to_apb_crossing", "flop_to_macro", "macro_to_flop", "read_clock_gate_enables",
     "shift_any_path", "shift_scan_inputs",
 ]
 RUNS = [("func", "ss"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]

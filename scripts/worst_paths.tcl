@@ -161,6 +161,20 @@ proc macro_pins {master names} {
   return $found
 }
 
+# enables of the macros' read clock gates
+proc read_gate_enables {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp {\.u_read_gate\.} [$inst getName]]} {
+      lappend found {*}[get_pins -of_objects [sta::find_instance [$inst getName]] -filter "lib_pin_name == ENA"]
+    }
+  }
+  if {[llength $found] != 36} {
+    error "[llength $found] read clock gate enables found, not one for each of the 36 macros"
+  }
+  return $found
+}
+
 proc scan_pins {} {
   set found [get_pins -quiet -of_objects [all_registers -cells] -filter "lib_pin_name == SI"]
   if {![llength $found]} {
@@ -216,6 +230,7 @@ if {$mode eq "func"} {
   class "core to APB crossing" -setup_only -from {get_clocks core_clk} -to {get_clocks apb_clk}
   class "flop to macro" -to {macro_pins fakeregfile_* {raddr_in waddr_in wdata_in wen_in ren_in}}
   class "macro to flop" -through {macro_pins fakeregfile_* rdata_out}
+  class "read clock-gate enables" -to {read_gate_enables}
 } else {
   class "shift, any path"
   class "shift, scan inputs" -to {scan_pins}
