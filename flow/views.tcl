@@ -49,6 +49,11 @@ if {$mode eq "func"} {
 }
 file delete $sdc_copy
 
+# timer settings of the place-and-route tool, from the make include
+if {[info exists ::env(VIEW_TIMER_TCL)] && $::env(VIEW_TIMER_TCL) ne ""} {
+  source $::env(VIEW_TIMER_TCL)
+}
+
 # views
 switch $kind {
   liberty {
