@@ -15,6 +15,7 @@ views: $(VIEW_FILES)
 define view_session
 	@mkdir -p $(VIEWS_DIR)
 	$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_KIND=$(4) SDC_FILE=constraints/$(2).sdc \
+	  VIEW_TIMER_TCL=tools/views_timer.tcl \
 	  $(PNR_TOOL) -exit -threads $(THREADS) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/$(1).log; rm -f $@; exit 1; }
 	@! grep -E "\[(ERROR|WARNING STA-[0-9]+)\] .*(not found|does nothing)" $(VIEWS_DIR)/$(1).log \
@@ -22,10 +23,10 @@ define view_session
 	@[ -s $@ ] || { echo "$@ was not written"; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(TOP)_func_%.lib: $(PNR_DIR)/final.odb flow/views.tcl constraints/func.sdc
+$(VIEWS_DIR)/$(TOP)_func_%.lib: $(PNR_DIR)/final.odb flow/views.tcl tools/views_timer.tcl constraints/func.sdc
 	$(call view_session,func_liberty_$*,func,$*,liberty)
 
-$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(PNR_DIR)/final.odb flow/views.tcl constraints/shift.sdc
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(PNR_DIR)/final.odb flow/views.tcl tools/views_timer.tcl constraints/shift.sdc
 	$(call view_session,shift_liberty_$*,shift,$*,liberty)
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/final.odb flow/views.tcl constraints/%.sdc
