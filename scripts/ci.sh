@@ -7,7 +7,7 @@ source scripts/steps.sh
 
 # function checks run beside the flow
 mkdir -p build/ci
-signoff run signoff/balta_ibuf.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function \
+signoff run signoff/balta_ibuf.toml --only lock,design,bench,coverage,mutants,faults -j 4 --out build/signoff/ci_function \
   >build/ci/function.log 2>&1 &
 function_job=$!
 
@@ -35,6 +35,6 @@ wait_function() {
   tail -n 20 build/ci/function.log
   return $status
 }
-step "lock, design, bench, coverage and mutants" wait_function
+step "lock, design, bench, coverage, mutants and faults" wait_function
 
 summary
