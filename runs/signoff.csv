@@ -2,16 +2,16 @@ name,figure,value
 balta_ibuf,bench_dispatch_uops_per_cycle,8
 balta_ibuf,bench_fetch_to_dispatch_cycles,6
 balta_ibuf,bench_pair_dispatch_uops_per_cycle,8
-balta_ibuf,cell_area_um2,9070.41
+balta_ibuf,cell_area_um2,9285.94
 balta_ibuf,core_area_um2,18885.8
 balta_ibuf,die_area_um2,20197.5
 balta_ibuf,excepted_endpoints,6728
 balta_ibuf,exceptions,14
-balta_ibuf,hold_slack_ns,0.006424
+balta_ibuf,hold_slack_ns,0.015205
 balta_ibuf,max_delays_ns,0.909
 balta_ibuf,period_ns,0.909
-balta_ibuf,power_mw,121.26
-balta_ibuf,setup_slack_ns,0.041536
-balta_ibuf,synth_cells,53292
+balta_ibuf,power_mw,87.5775
+balta_ibuf,setup_slack_ns,0.045912
+balta_ibuf,synth_cells,54327
 balta_ibuf,timed_endpoints,45406
-balta_ibuf,wire_length_um,574590
+balta_ibuf,wire_length_um,576208
