@@ -13,7 +13,9 @@ on a bad design*, *Meeting order on a bad design*, *Windows that end at
 stops, on a bad design*, *Review rows DR-1 and DR-3 to DR-9 on bad designs*
 and *Review rows DR-10 to DR-16, SR-1, SR-3 and SR-5 on bad designs*).
 DR-11, DR-13 and DR-16 are cases of timing or of the flow, which no
-simulation shows, and DR-14 has no logic to take out.
+simulation shows, and DR-14 has no logic to take out. The review of the
+release 1.1 read enables (specification, section *Read clocks*) gave PR-1
+and PR-2 (test record *Review row PR-1 on a bad design*).
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +230,36 @@ simulation shows, and DR-14 has no logic to take out.
      - The flush loads 15 when a write of t is accepted at that edge, and
        16 otherwise.
      - ``full``, ``random`` (both seeds)
+   * - PR-1
+     - Lane l clocks the macro of row r when l >= s and that of row r+1
+       otherwise. Row r holds 4 instructions, s = 2 and row r+1 joins: the
+       window takes row r+1's slots 0 to 5 from lanes 0 to 5, but lanes 2
+       to 5 clocked the macro of row r, so four slots dispatch the
+       instructions that an earlier read left in row r+1's macros.
+     - Serious
+     - Lane l clocks row r's macro when s <= l <= last(r) and l < s + N,
+       and row r+1's when row r+1 joins and l < s + N - cnt(r), so a lane
+       of a partial row can clock both. Assertions ``a_slots_clocked``
+       (every slot taken came from a macro clocked in P) and
+       ``a_lane_reads`` (at most N lane macros per read).
+     - ``random`` (both seeds), ``workload_pair``, ``full``, ``flush``,
+       ``parity``, ``reset_core``, ``reset_apb``, and both assertions.
+       ``workload``, ``latency``, ``credits`` and ``apb`` pass on a design
+       without the fix when the assertions are left out. The sign-off
+       command plants the bad rule as a fault that its bench check must
+       catch.
+   * - PR-2
+     - The saving is stated at full rate, 36 read clocks per cycle cut to
+       12, about 65 mW in the plan. The sign-off power run averages the
+       read clocks over the ``workload`` run, in which a group reads in
+       43.5% of the cycles, so a full-rate figure overstates what sign-off
+       measures.
+     - Minor
+     - The specification states the saving as the sign-off power run
+       measures it, beside the full-rate figure, both estimates on the
+       typical-only macro model.
+     - The sign-off power runs of release 1.0 and release 1.1: 121.3 mW
+       and 87.6 mW, 15.65 and 4.35 read clock pulses per cycle, a saving of
+       33.7 mW against 71 mW at full rate (specification, section *Macro
+       clock power*; estimates on the typical-only macro model). The fix
+       is to a statement, so there is no design without it to run.
