@@ -6,7 +6,7 @@ Balta-IBUF is the instruction buffer and dispatch group former of one core.
 It holds the fetched instructions of eight hardware threads and forms one
 dispatch group of up to eight 96-bit uops per core cycle. It is one flat
 block in ASAP7, timed at 1.1 GHz at the SS corner (0.63 V, 100 C), with 36 SRAM
-macros and about 63,000 placed cells. The top module is
+macros and about 66,000 placed cells. The top module is
 ``balta_ibuf``. Its ports, data formats and registers are specified in
 *Balta-IBUF interface*.
 
@@ -141,9 +141,9 @@ the same data. Copy 0 is read for row r and copy 1 for row r+1. A fetch write
 writes both copies.
 
 A fetch write clocks only the lane macros of the slots below its count, in
-the even or the odd half, and both row-store copies. A group reads all 16 of
-its lane macros and both row-store copies in each cycle in which it has an
-eligible thread.
+the even or the odd half, and both row-store copies. A group reads in each
+cycle in which it has an eligible thread, and clocks only the macros from
+which its window can take slots (see Read clocks).
 
 The 36 macros cover 4,204.9 um2 (32 x 102.1 um2 and 4 x 234.1 um2). Each macro
 has a read clock ``rclk`` and a write clock ``wclk``, so the block has 72
@@ -226,6 +226,37 @@ in the eight slots of a dispatch group.
 
 The read pointer advances past the window. Past the end of row r it becomes
 (r+1, 0), and past the end of row r+1 it becomes (r+2, 0).
+
+Read clocks
+-----------
+
+Since release 1.1 a read clocks only the macros that the window can use. Let
+N = min(L, W) be the most instructions that the window can hold (4 when the
+other group also has an eligible thread, W otherwise) and last(r) =
+cnt(r) - 1. In the read of a window at row r, slot s, lane l clocks:
+
+- the macro of row r's parity when s <= l <= last(r) and l < s + N;
+- the macro of row r+1's parity when row r+1 joins and l < s + N - cnt(r).
+
+Row-store copy 0 is clocked in every read and copy 1 only when row r+1 joins.
+When row r is partial, a lane can clock both of its macros. A group so
+clocks at most N lane macros and two row stores per read, where release 1.0
+clocked all 16 and two.
+
+The enables are formed per thread beside the arbiter from flip-flops alone:
+the read pointer, the row count, the stop mask and begin0. Only the winner
+select and the AND with the group's eligible flag follow. They never come
+from the sized window, which lies on the read-pointer loop. A stop inside the
+window, or a uop limit, can leave a clocked lane unused, which costs power
+only.
+
+A macro that is not clocked keeps its last read data. The slots that the
+rotator takes from it lie outside the window, and parity, predecode and the
+uop counts ignore them, as they already ignore the data of an unwritten row.
+Two assertions hold the rule: a group clocks at most N lane macros per read
+(``a_lane_reads`` in ``ibuf_pick``), and every slot that A takes into a
+window came from a macro clocked in P (``a_slots_clocked`` in
+``balta_ibuf``).
 
 Rotation
 --------
@@ -632,8 +663,10 @@ Sizes and margins
 Area
 ----
 
-The outline is sized from the synthesized design. At READ_WIDTH = 8,
-synthesis gives 53,292 cells (9,808 registers) of 6,844 um2. With the scan
+The outline was sized from the synthesized design of release 1.0 and is
+held since (``CORE_ROWS`` and ``CORE_SITES`` in the flow's settings). At
+READ_WIDTH = 8, synthesis of release 1.0 gave 53,292 cells (9,808 registers)
+of 6,844 um2. With the scan
 flops swapped in, the cells take 7,494 um2, and with 4,204.9 um2 of macros at
 62% starting utilization::
 
@@ -645,29 +678,37 @@ margin the die is 210.7 um by 95.9 um (20,198 um2). The lane banks take a
 little over a third of the height and the row-store stacks a little under
 two thirds.
 
-Scan, the clock tree, hold buffers and timing repair bring the design to
-63,020 placed cells of 9,070 um2, so the core ends at 70% utilization.
+Scan, the clock tree, hold buffers and timing repair brought release 1.0 to
+63,020 placed cells of 9,070 um2, so the core ended at 70% utilization.
+Release 1.1 adds the per-lane read enables, 1,035 more synthesized cells
+(54,327 of 6,936 um2), and the flow repairs hold to 15 ps instead of 5. In
+the same outline it ends at 65,827 placed cells of 9,286 um2 and 72%
+utilization, with 4,431 hold buffers against 2,208.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 18 18 18 18
 
    * - Stage
-     - Cells
-     - Cell area (um2)
-     - Utilization
+     - Cells, 1.0
+     - Cell area, 1.0 (um2)
+     - Cells, 1.1
+     - Cell area, 1.1 (um2)
    * - synthesis
      - 53,292
      - 6,844
-     -
+     - 54,327
+     - 6,936
    * - floorplan, scan flops in
      - 53,292
-     - 7,494
-     - 61.9%
+     - 7,494 (61.9%)
+     - 54,327
+     - 7,587 (62.4%)
    * - routed and repaired
      - 63,020
-     - 9,070
-     - 70.3%
+     - 9,070 (70.3%)
+     - 65,827
+     - 9,286 (72.1%)
 
 W moves only about a tenth of the cells. At W = 4 the RTL of the first
 sizing synthesized to 48,543 cells against 53,835 at W = 8, 10% fewer (run
@@ -780,12 +821,55 @@ Macro clock power
 The macro Liberty charges 1.345 pJ on each rising and each falling edge of
 ``rclk`` and ``wclk``. An ungated clock pin draws 2 x 1.345 pJ x 1.1 GHz =
 2.96 mW, so an ungated macro draws 5.9 mW and the 36 macros 213 mW. With the
-gates, an idle block draws none of it. At full rate each group reads all its
-lane macros and both its row stores (36 read clocks in all), and one fetch
-write of eight
-instructions per cycle clocks 8 lane macros and 2 row stores (10 write
-clocks). That is 46 of the 72 pins, 136 mW, which saves 77 mW at full rate.
-These figures rest on the typical-only SRAM model and are estimates.
+gates, an idle block draws none of it. One fetch write of eight instructions
+per cycle clocks 8 lane macros and 2 row stores (10 write clocks).
+
+Release 1.0 read all 16 lane macros and both row stores of a group in each
+cycle in which the group had an eligible thread, 36 read clocks per cycle
+with both groups reading. Release 1.1 clocks only the macros that the window
+can use (see Read clocks): with both groups reading, at most 4 lane macros
+and 2 row stores per group, 12 read clocks per cycle. At full rate that
+saves 24 read clocks, 24 x 2.96 = 71 mW.
+
+The sign-off power run of the ``workload`` test measures less, because a
+group reads in only 43.5% of its cycles there, and row r+1 never joins a
+window in that run, so row-store copy 1 is never read. The read clock
+pulses per cycle below are counted from the run's own activity by
+``scripts/read_clocks.py``; the power is the run's ``power`` check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Sign-off power run of ``workload``
+     - Release 1.0
+     - Release 1.1
+     - Saving
+   * - Read clock pulses per cycle, lane macros
+     - 13.91
+     - 3.48
+     - 10.43
+   * - Read clock pulses per cycle, row stores
+     - 1.74
+     - 0.87
+     - 0.87
+   * - Liberty power of the 36 macros
+     - 64.2 mW
+     - 30.7 mW
+     - 33.5 mW
+   * - Macro power with 1.2 mW per macro added
+     - 107.4 mW
+     - 73.9 mW
+     - 33.5 mW
+   * - Block power
+     - 121.3 mW
+     - 87.6 mW
+     - 33.7 mW
+
+The run's saving, 33.5 mW in the macros, agrees with its 11.3 fewer read
+clock pulses per cycle at 2.96 mW each (33.4 mW). The write clocks are the
+same in both releases (4.35 pulses per cycle). All macro figures rest on the
+typical-only SRAM model and are estimates.
 
 IR drop
 -------
@@ -912,3 +996,10 @@ from a report, a review or a failing test. Commit 10d2212 added assertions
 on the macro clocks to the SRAM wrappers, because a mutant that holds a
 macro clock gate open survived every run. Synthesis ignores them, and the
 netlist is unchanged.
+
+Release 1.1 changes the RTL once more, at commit e1d8b73, for the power
+report of release 1.0: 107.4 of its 121.3 mW were in the macros, nearly all
+of it read clock. The change is confined to the read enables (section *Read
+clocks*) and their two assertions. Addresses, data, the rotator, the
+pipeline, the ports and the pin order are unchanged, and the layout keeps the
+outline, floorplan and grid of release 1.0.
