@@ -7,10 +7,33 @@ an outline of 210.72 um by 95.85 um with 36 register file macros along its
 north edge, the fetch, credit and dispatch ports on its south edge facing the
 decode and rename block, and an APB slave for its settings. It runs at
 1.1 GHz at the SS corner on ``core_clk`` and at 200 MHz on ``apb_clk``.
-Release 1.0 is commit 10d2212. Every figure in these notes comes from
-its release run, in which ``make signoff`` rebuilt the block from a clean
-checkout and an empty build folder (run record *Release 1.0*), unless a
-section names another run.
+Release 1.1 is commit 4bb07d6. Every figure in these notes comes from its
+release run, in which ``make signoff`` rebuilt the block from a clean
+checkout and an empty build folder (run record *Release 1.1*), unless a
+section names another run. Release 1.0 is commit 10d2212 (run record
+*Release 1.0*).
+
+Changes in release 1.1
+======================
+
+For the integrator only two things change, and neither touches a port, a
+pin, a budget, the outline or the grid:
+
+* The read enables of the macros. Each read clocks only the lane macros and
+  row stores that the window can use (specification, section *Read
+  clocks*), so the block draws 87.6 mW instead of 121.3 mW in the sign-off
+  power run of ``workload`` (estimate on the typical-only macro model).
+  The lower macro current lowers the drop in the block (section Supply).
+* The hold margin. The flow repairs hold to 15 ps instead of 5 ps, so the
+  block's worst hold slack is +15.2 ps at FF and +37.1 ps at SS (1.0: +6.4
+  and +14.2 ps), which leaves room for the few picoseconds that flat timing
+  at the top reads worse inside a block. It costs 4,431 hold buffers
+  (3.82% of cell area) against 2,208 (1.92%).
+
+The timing models are also written differently: the place-and-route timer
+now times the inputs of a gate that carry one signal one at a time, as the
+sign-off timer does, which brought the APB data inputs' hold in the models
+from up to 12 ps worse than the block to within 2.7 ps (section Views).
 
 Views
 =====
@@ -66,12 +89,16 @@ each LEF pin has a Liberty pin of the same direction and width, and that the
 supply pins lie on M9 alone. It then times the parent with the port budgets
 below and compares the worst slack of each port group with the block's own
 timing of the routed layout at the same corner.
-In the release run every group agreed within 3.1 ps at SS, TT and FF in the
+In the release run every group agreed within 2.8 ps at SS, TT and FF in the
 functional mode and at SS and FF in shift mode, for setup and, at FF, for
-hold. At single ports the models read up to 5.3 ps of setup and 12.5 ps of
-hold worse than the block, never better.
+hold. At single signal ports the models read at most 2.9 ps of setup and
+2.7 ps of hold worse than the block. The models are written with the inputs
+of a gate that carry one signal timed one at a time, as the sign-off timer
+times them; timed as switching together, the default of the place-and-route
+timer, each APB data input, which drives two inputs of one AO32 cell, read
+8 to 12 ps less hold at FF in its model than in the block.
 
-Three differences between the models and the block must be known at the top:
+Three points about the models must be known at the top:
 
 * The models' setup and hold arcs carry the block's 5% derates, but their
   clock-to-output arcs do not. The top must derate the block instance like a
@@ -80,17 +107,20 @@ Three differences between the models and the block must be known at the top:
   ``core_clk`` period to their synchronizers, which the models turn into a
   setup arc against the clock. The top must keep its own bound on the reset
   nets.
-* Hold at an input port reads up to 6 ps worse in the SS models than in the
-  block, on the safe side. The check judges hold at FF only.
+* The check judges hold at FF only. At SS and TT, read from the same
+  sessions, hold agrees within 2.5 ps at every signal port.
 
 Rebuilding
 ==========
 
-From a checkout with the tools of ``tools/README.rst`` installed::
+From a checkout with the tools that *Tools* names installed::
 
    make gds THREADS=8          # synthesis, layout and GDS, about 6 minutes
    make views check-views THREADS=8
-   make signoff                # everything above and the whole sign-off, about 30 minutes
+   make signoff                # everything above and the whole sign-off, about 35 minutes
+   make ir-bumps THREADS=8     # drop with the supplies fed at bumps, about 12 minutes
+
+Release 1.0 rebuilds the same way from a checkout of commit 10d2212.
 
 The flow runs at a fixed thread count and repeats exactly at it. A stage runs
 again only when the content of its inputs changes.
@@ -205,33 +235,34 @@ clock report in the release run.
      - FF min, mean, max (ps)
    * - flops, not gated
      - 1,398
-     - 219.3, 229.1, 237.6
-     - 126.1, 132.4, 138.5
+     - 238.9, 246.4, 253.2
+     - 138.5, 144.9, 152.2
    * - flops behind clock gates
      - 8,326
-     - 217.0, 228.7, 239.6
-     - 121.4, 131.8, 141.5
+     - 230.1, 239.7, 249.2
+     - 131.4, 141.7, 150.7
    * - macro ``rclk``
      - 36
-     - 229.4, 240.5, 254.4
-     - 130.7, 140.3, 148.7
+     - 232.2, 248.1, 261.3
+     - 138.8, 147.2, 158.9
    * - macro ``wclk``
      - 36
-     - 228.7, 238.9, 254.5
-     - 130.6, 138.5, 148.6
+     - 234.6, 254.4, 261.9
+     - 139.3, 152.0, 159.1
    * - ``apb_clk`` flops
      - 84
-     - 120.7, 121.5, 122.9
-     - 66.2, 67.7, 68.2
+     - 110.9, 113.1, 114.2
+     - 61.5, 63.1, 64.0
 
-The skew over the flops and macro clock pins of ``core_clk`` is 37.5 ps at SS
-and 27.3 ps at FF, and over the flops of ``apb_clk`` 2.2 ps and 1.9 ps. The
-macro clock pins are the latest sinks, about 10 ps after the mean of the flops.
+The skew over the flops and macro clock pins of ``core_clk`` is 31.8 ps at SS
+and 27.6 ps at FF, and over the flops of ``apb_clk`` 3.3 ps and 2.5 ps. The
+macro clock pins are the latest sinks; their means lie 8 to 15 ps after that
+of the gated flops.
 
 The port budgets count from the mean arrival of each clock at the
-registers, as the sign-off command measures it: 212.1 ps for ``core_clk``
-and 113.7 ps for ``apb_clk`` at SS, 154.7 ps and 81.3 ps at TT, and 122.6 ps
-and 63.4 ps at FF. A top that clocks its own registers at these arrivals sees
+registers, as the sign-off command measures it: 223.2 ps for ``core_clk``
+and 105.7 ps for ``apb_clk`` at SS, 165.0 ps and 75.8 ps at TT, and 132.2 ps
+and 59.1 ps at FF. A top that clocks its own registers at these arrivals sees
 the budgets as stated.
 
 Test
@@ -294,14 +325,21 @@ Supply
 ======
 
 VDD and VSS are on 39 M9 straps each, 1.6 um wide at a pitch of 5.4 um
-across the whole outline. The block's static drop is 1.02% of the supply
-(sign-off ``ir`` check of the release run) with the straps held ideal along
-their length, which is how the parent is expected to feed them, so 1.48% of
-the 2.5% limit remains for the parent's grid and bumps. Fed only at bumps of
-16 um on a 50 um grid per net, the drop inside the block rose to 3.99% on
-VSS (run record *Clean sign-off*), so the parent must strap over the M9 pins
-along their length or place its bumps closer. The drop includes 1.2 mW for
-each macro on top of its Liberty power and is an estimate.
+across the whole outline. The block's static drop is 0.69% of the supply on
+VSS and 0.47% on VDD (sign-off ``ir`` check of the release run; 1.02% and
+0.67% in 1.0) with the straps held ideal along their length, which is how
+the parent is expected to feed them, so 1.81% of the 2.5% limit remains for
+the parent's grid and bumps.
+
+Fed only at bumps of 16 um on a 50 um grid per net (``make ir-bumps``, the
+sign-off ``ir`` check with the supplies fed at three points on each M9 strap
+under a bump), the drop inside the block is 2.74% on VSS and 1.46% on VDD,
+against 3.96% and 2.17% for release 1.0's layout measured the same way. The
+lower macro power does not close the VSS drop: the worst point is still the
+westmost lane macro, about 45 um from the nearest VSS bump. The parent must
+strap over the M9 pins along their length or place its bumps closer. The
+drop includes 1.2 mW for each macro on top of its Liberty power and is an
+estimate.
 
 Macro model
 ===========
@@ -323,17 +361,16 @@ Known weaknesses
      - Figure
      - Run
    * - IR drop with bumps at 50 um instead of full straps
-     - VSS 3.99%, over the 2.5% limit
-     - run record *Clean sign-off*, IR experiment
+     - VSS 2.74%, over the 2.5% limit (3.96% in 1.0)
+     - ``make ir-bumps`` on the release run's layout
    * - Macro timing and power from a typical-only model
-     - 107.4 mW of the 121.3 mW total is macro power (estimate)
+     - 73.9 mW of the 87.6 mW total is macro power (estimate)
      - release run, ``power`` check
    * - Smallest hold margin, flop to macro at FF
-     - 14.4 ps
+     - 17.9 ps
      - release run, project hold check
    * - Hold slack of the whole block at FF
-     - 6.4 ps on a scan input link, a small margin if flat timing at the
-       top reads hold inside the block a few picoseconds worse
+     - 15.2 ps on a scan link (37.1 ps at SS)
      - release run, ``slack`` check
    * - Timing models not yet read by the core's own top-level timing
      - checked only against the block's timing by the view check

@@ -894,10 +894,12 @@ V5 cuts and the M6 to M9 mesh. The 32x46 macro is the worst case, because the
 
 The drop is computed with the supply held ideal along the M9 straps, which
 are the block's supply pins. The parent level must feed them along their
-length. Fed only at bumps of 16 um on a 50 um grid per net, the drop rose to
-2.2% on VDD and 4.0% on VSS (run record *Clean sign-off*), so bumps alone at
-that pitch do not meet the limit, and the parent's share of the drop comes on
-top of the block's.
+length. Fed only at bumps of 16 um on a 50 um grid per net (``make
+ir-bumps``), the drop is 1.46% on VDD and 2.74% on VSS in release 1.1,
+against 2.17% and 3.96% for release 1.0's layout measured the same way (run
+record *Release 1.1*). The lower read clock power does not bring VSS under
+the limit, so bumps alone at that pitch do not meet it, and the parent's
+share of the drop comes on top of the block's.
 
 
 Verification
