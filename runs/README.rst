@@ -100,3 +100,30 @@ used RTL that was not yet committed, and are kept for what they decided.
      - 0
      - 9,070
      - *Release 1.0*
+   * - read enables, outline not yet held (die 211.49 um wide), commit e1d8b73
+     - GDS, flow's own timing
+     - +18.3
+     - 0
+     - +15.6
+     - 0
+     - not counted
+     - 9,331
+     - none; flow report only
+   * - read enables, held outline, 15 ps hold repair, ``signoff run --record``
+     - sign-off
+     - +45.9
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 9,286
+     - *Release 1.1*
+   * - release 1.1, ``make signoff`` with ``--release``, commit 4bb07d6
+     - sign-off
+     - +45.9
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 9,286
+     - *Release 1.1*
