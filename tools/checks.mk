@@ -12,13 +12,16 @@ SCAN_NETLIST ?= $(BUILD)/pnr/final.v
 SCAN_REFERENCE ?= $(SCAN_NETLIST)
 # folder with SS.spef and FF.spef as sign-off extracts them, or empty for estimated parasitics
 CHECK_PARASITICS ?=
+# instance patterns whose clock latency the clock report names
+CHECK_NAMED_SINKS ?=
+DESIGN_JSON ?= design.json
 
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 CHECK_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print($(1))")
+design_field = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print($(1))")
 XCHECK_RTL = $(call design_field,' '.join(d['files']))
 XCHECK_BENCH = $(call design_field,' '.join(d['bench']['files']))
 XCHECK_TOP = $(call design_field,d['bench']['top'])
@@ -39,6 +42,7 @@ define timing_corners
 	  spef=$(if $(CHECK_PARASITICS),$(CHECK_PARASITICS)/$$(echo $$corner | tr a-z A-Z).spef); \
 	  log=$(CHECKS_DIR)/$(3)_$$corner.log; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(2) CHECK_CORNER=$$corner CHECK_SPEF=$$spef \
+	  CHECK_NAMED_SINKS='$(CHECK_NAMED_SINKS)' \
 	    timeout $(CHECK_TIMEOUT) $(TIMING_TOOL) -exit -no_splash -threads $(CHECK_THREADS) $(1) > $$log 2>&1 \
 	    || status=1; \
 	  grep -v '^\[' $$log; \

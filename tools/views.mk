@@ -1,4 +1,6 @@
 VIEWS_DIR := $(BUILD)/views
+# the routed database that the views are written from
+VIEW_SOURCE_DIR ?= $(PNR_DIR)
 VIEW_CORNERS := ss tt ff
 SHIFT_VIEW_CORNERS := ss ff
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
@@ -14,7 +16,7 @@ views: $(VIEW_FILES)
 # view_session NAME MODE CORNER KIND: one place-and-route session of flow/views.tcl
 define view_session
 	@mkdir -p $(VIEWS_DIR)
-	$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_KIND=$(4) SDC_FILE=constraints/$(2).sdc \
+	$(PNR_ENV) RESULTS_DIR=$(VIEW_SOURCE_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_KIND=$(4) SDC_FILE=constraints/$(2).sdc \
 	  VIEW_TIMER_TCL=tools/views_timer.tcl \
 	  $(PNR_TOOL) -exit -threads $(THREADS) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/$(1).log; rm -f $@; exit 1; }
@@ -23,25 +25,25 @@ define view_session
 	@[ -s $@ ] || { echo "$@ was not written"; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(TOP)_func_%.lib: $(PNR_DIR)/final.odb flow/views.tcl tools/views_timer.tcl constraints/func.sdc
+$(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl tools/views_timer.tcl constraints/func.sdc
 	$(call view_session,func_liberty_$*,func,$*,liberty)
 
-$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(PNR_DIR)/final.odb flow/views.tcl tools/views_timer.tcl constraints/shift.sdc
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl tools/views_timer.tcl constraints/shift.sdc
 	$(call view_session,shift_liberty_$*,shift,$*,liberty)
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/final.odb flow/views.tcl constraints/%.sdc
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl constraints/%.sdc
 	$(call view_session,$*_sdc,$*,ss,sdc)
 
-$(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/final.odb flow/views.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl
 	$(call view_session,lef,func,ss,lef)
 
-$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(VIEW_SOURCE_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).%: $(PNR_DIR)/final.odb
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).%: $(VIEW_SOURCE_DIR)/final.odb
 	@mkdir -p $(VIEWS_DIR)
-	cp $(PNR_DIR)/final.$* $@
+	cp $(VIEW_SOURCE_DIR)/final.$* $@
 
 # the clock report of the final layout, both corners
 # The flow extracts one set of parasitics, so both corners read the same SPEF.
@@ -49,7 +51,7 @@ $(VIEWS_DIR)/clock_report.txt: $(VIEWS_DIR)/$(TOP).spef scripts/clock_report.tcl
 	@mkdir -p $(VIEWS_DIR)/parasitics
 	ln -sfn ../$(TOP).spef $(VIEWS_DIR)/parasitics/SS.spef
 	ln -sfn ../$(TOP).spef $(VIEWS_DIR)/parasitics/FF.spef
-	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(PNR_DIR)/final.def CHECK_PARASITICS=$(VIEWS_DIR)/parasitics \
+	$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(VIEW_SOURCE_DIR)/final.def CHECK_PARASITICS=$(VIEWS_DIR)/parasitics \
 	  > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
@@ -60,8 +62,8 @@ $(VIEWS_DIR)/clock_report.txt: $(VIEWS_DIR)/$(TOP).spef scripts/clock_report.tcl
 CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
 CHECK_VIEWS ?= $(foreach corner,$(VIEW_CORNERS),func_$(corner)) $(foreach corner,$(SHIFT_VIEW_CORNERS),shift_$(corner))
 CHECK_VIEWS_WORK ?= $(CHECKS_DIR)/views
-CHECK_VIEWS_DEF ?= $(PNR_DIR)/final.def
-CHECK_VIEWS_SPEF ?= $(PNR_DIR)/final.spef
+CHECK_VIEWS_DEF ?= $(VIEW_SOURCE_DIR)/final.def
+CHECK_VIEWS_SPEF ?= $(VIEW_SOURCE_DIR)/final.spef
 CHECK_VIEWS_PARENT := $(CHECK_VIEWS_WORK)/$(TOP)_parent.v
 
 # views_session ROLE VIEW: one timing session of scripts/check_views.tcl
