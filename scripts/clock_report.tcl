@@ -129,6 +129,29 @@ foreach {class pins} $rows {
   }
 }
 
+# named sinks
+# Each pattern in CHECK_NAMED_SINKS must match exactly one clock sink of the table.
+if {[info exists ::env(CHECK_NAMED_SINKS)]} {
+  foreach name $::env(CHECK_NAMED_SINKS) {
+    set found {}
+    dict for {class pins} $classes {
+      foreach pin $pins {
+        if {[string match $name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} {
+          lappend found $class $pin
+        }
+      }
+    }
+    if {[llength $found] != 2} {
+      result 0 named "$name matches [expr {[llength $found] / 2}] clock sinks, not one"
+      continue
+    }
+    lassign $found class pin
+    set others [lsearch -all -inline -not -exact [dict get $classes $class] $pin]
+    puts [format "named %s: %.1f ps (%s, rest of class %.1f to %.1f)" [get_full_name $pin] \
+      [dict get $where $pin] $class {*}[lrange [spread $others] 0 0] [lindex [spread $others] 2]]
+  }
+}
+
 # limits
 set all_pins [dict keys $where]
 set worst [lindex [spread $all_pins] 2]

@@ -236,6 +236,17 @@ if {$mode eq "func"} {
   class "shift, scan inputs" -to {scan_pins}
 }
 
+# release 1.2's register, on the layouts that hold it
+if {[llength [lsearch -all -regexp [dict keys $register_names] {^u_regs\.full_read}]]} {
+  if {$mode eq "func"} {
+    class "FULL_READ fan-out" -from {flops {^u_regs\.full_read}}
+  } else {
+    class "shift, link into FULL_READ" \
+      -to {get_pins -of_objects [flops {^u_regs\.full_read}] -filter "lib_pin_name == SI"}
+    class "shift, link out of FULL_READ" -from {flops {^u_regs\.full_read}} -to {scan_pins}
+  }
+}
+
 # path figures
 # Increments into a cell output count as cell delay, those into a cell input
 # or an output port as wire. The launch step (clock to Q, or clock to read
