@@ -1,4 +1,4 @@
-include = "signoff/balta_ibuf.limits.toml"
+include = "signoff/balta_ibuf_common.toml"
 design = "design.json"
 patience = 3
 
@@ -6,82 +6,6 @@ patience = 3
 synth = "build/synth/balta_ibuf.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["rtl/macros/fakeregfile_32x46.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
-
-# scan ports carry no budget in the specification's limits; these follow the shift constraints
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.365]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.41]
-output_ns = [0.0, 0.365]
-
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers are 32-bit words, so the byte address bits are ignored"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.stage"]
-modes = ["func"]
-reason = "the core reset pin is asynchronous and enters through its own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["apb_rst_n"]
-to = ["u_apb_reset.stage"]
-modes = ["func"]
-reason = "the APB reset pin is asynchronous and enters through its own synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_slave.request", "u_regs.acknowledge", "u_core_reset.stage[3]"]
-reason = "the four-phase handshake levels and the core's internal reset, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_slave.held_address", "u_apb_slave.held_write", "u_apb_slave.held_write_data"]
-reason = "held by the APB side from before the request rises until after the acknowledge is seen, and read by the core only behind the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data", "u_regs.error"]
-reason = "held by the core side from before the acknowledge rises until the next request, and taken by the APB side only behind the synchronized acknowledge"
-
-[power]
-workload = "test=workload"
-
-# release 1.1: each macro's read clock follows the lanes that the window can take
-[[goal]]
-figure = "power_mw"
-max = 95
 
 # design review PR-1: one macro per lane dispatches stale instructions from a partial row
 [[fault]]
