@@ -14,6 +14,7 @@ include tools/pnr.mk
 include tools/route.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/eco.mk
 
 ci:
 	bash scripts/ci.sh
