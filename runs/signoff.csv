@@ -15,3 +15,20 @@ balta_ibuf,setup_slack_ns,0.045912
 balta_ibuf,synth_cells,54327
 balta_ibuf,timed_endpoints,45406
 balta_ibuf,wire_length_um,576208
+balta_ibuf_eco1,bench_dispatch_uops_per_cycle,8
+balta_ibuf_eco1,bench_fetch_to_dispatch_cycles,6
+balta_ibuf_eco1,bench_full_read_dispatch_uops_per_cycle,8
+balta_ibuf_eco1,bench_pair_dispatch_uops_per_cycle,8
+balta_ibuf_eco1,cell_area_um2,9292.26
+balta_ibuf_eco1,core_area_um2,18885.8
+balta_ibuf_eco1,die_area_um2,20197.5
+balta_ibuf_eco1,excepted_endpoints,6736
+balta_ibuf_eco1,exceptions,14
+balta_ibuf_eco1,hold_slack_ns,0.013785
+balta_ibuf_eco1,max_delays_ns,0.909
+balta_ibuf_eco1,period_ns,0.909
+balta_ibuf_eco1,power_mw,87.5951
+balta_ibuf_eco1,setup_slack_ns,0.04562
+balta_ibuf_eco1,synth_cells,54296
+balta_ibuf_eco1,timed_endpoints,45412
+balta_ibuf_eco1,wire_length_um,577267
