@@ -15,7 +15,10 @@ and *Review rows DR-10 to DR-16, SR-1, SR-3 and SR-5 on bad designs*).
 DR-11, DR-13 and DR-16 are cases of timing or of the flow, which no
 simulation shows, and DR-14 has no logic to take out. The review of the
 release 1.1 read enables (specification, section *Read clocks*) gave PR-1
-and PR-2 (test record *Review row PR-1 on a bad design*).
+and PR-2 (test record *Review row PR-1 on a bad design*). The review of the
+release 1.2 ECO plan (specification, section *Release 1.2*) gave five
+findings, ER-1 to ER-5, all serious. In these rows a run was seen failing
+only where the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +266,81 @@ and PR-2 (test record *Review row PR-1 on a bad design*).
        33.7 mW against 71 mW at full rate (specification, section *Macro
        clock power*; estimates on the typical-only macro model). The fix
        is to a statement, so there is no design without it to run.
+   * - ER-1
+     - The ``apb`` run of release 1.1 lists 0x00C among the unmapped
+       offsets. It reads and writes there and expects ``apb_pslverr``. In
+       release 1.2 the read returns without it, and the write of
+       0xFFFF_FFFF leaves FULL_READ at 1.
+     - Serious
+     - The testbench of the patch takes 0x014 in its place and checks the
+       reset value and read-back of CONTROL. This is the only run of
+       release 1.1 that changes.
+     - The patched ``apb`` run on the ECO's design. The unchanged testbench
+       of release 1.1 was seen failing on the RTL of release 1.2. Its
+       ``apb`` run reports ``APB read of 00c ended without pslverr`` and
+       ``APB write of 00c ended without pslverr`` and ends ``BENCH FAIL 2
+       errors``.
+   * - ER-2
+     - An OR on the clock gate's ``ENA`` alone gives a clock pulse with
+       ``ren_in`` low, so with FULL_READ at 1 the macro keeps its old data.
+       Equivalence with the patched RTL fails on 34 ``ren_in`` pins.
+     - Serious
+     - Each OR is placed on the net whose buffer tree feeds both pins, and
+       its output drives exactly those two. The ECO script checks this by
+       query.
+     - ``equiv`` and ``rtl`` of the sign-off run on the ECO's netlist, and
+       the script's pin check. The check was seen failing on the variant
+       ``enable_only`` (``make eco-variants``), which stops with
+       ``FAIL eco_read_enable_or_... drives {...u_read_gate.u_cell/ENA},
+       not {...u_macro/ren_in} {...u_read_gate.u_cell/ENA}``.
+   * - ER-3
+     - Chain 15 holds every ``apb_clk`` flop and passes the middle of the
+       band. Stitched into it, the new flop's two links cross between
+       ``apb_clk`` and ``core_clk``, where the shift timing cuts hold, and
+       the crossing check does not judge scan paths.
+     - Serious
+     - The flop is stitched only into the core-clock chain of the stripe
+       that holds it (0 to 14). The ECO script checks that every flop of
+       the chosen chain is clocked by ``core_clk``.
+     - Scan shift through every chain on the ECO's netlist (``make
+       scan-shift``), hold on both new links in shift at FF (worst-path
+       table), and the variant ``apb_chain``, which stops with ``the chosen
+       scan chain holds u_apb_slave.prdata[16]$_SDFF_PP0_, clocked by
+       apb_clk, not core_clk``.
+   * - ER-4
+     - The routed database has fill in every free site, so legalization
+       with every cell of release 1.1 fixed finds no room. Removing and
+       refilling all fill would count thousands of cells against the
+       bounds.
+     - Serious
+     - Only the fill under the chosen sites is removed, and only those gaps
+       are refilled, with refill cells named apart from the old fill. The
+       frozen check lists the removed fill cells among its exceptions, with
+       the reason.
+     - The ``frozen`` check of the ECO's configuration (run record
+       *Release 1.2*): 58 cells added, none removed, resized or moved, 180
+       nets rerouted. The check leaves fill out of its counts. The ECO
+       script's own count, in ``build/eco/pnr/eco_changes.rpt``, gives 249
+       fill cells removed and 32 refilled, so 90 cells were added with the
+       refill, against the bound of 200. A design without the fix cannot be
+       built, since the legalizer finds no free site.
+   * - ER-5
+     - The macro clock gates take the clock at about 145 to 218 ps and the
+       flops at about 200 to 262 ps, with 31.8 ps of skew. Hung on an early
+       macro-gate leaf, the new flop would take it near 175 ps, and with
+       the tree frozen the skew would grow to about 87 ps against the limit
+       of 60 ps.
+     - Serious
+     - The new clock gate joins the clock net that feeds
+       ``u_regs.u_priority_gate``. Latency and skew are checked before
+       routing.
+     - The clock report per sink class on the ECO's layout, which names
+       the new flop's latency, and the variant ``clock_root`` (the new gate
+       on the net of the ``core_clk`` port), which stops before routing with
+       ``core_clk skew over 60 ps with the new flop`` (new flop at 76.1 ps,
+       skew 208.2 ps at SS on placement estimates). The case itself did not
+       arise on this layout. With the new gate on the clock net of the
+       macro gate that takes the clock earliest (``clknet_leaf_21_core_clk``,
+       164.7 ps at SS), a development run of the ECO script put the new flop
+       at 225.2 ps and the skew at 37.8 ps, because the gate and its gated
+       net add about 60 ps where the case assumed 25.

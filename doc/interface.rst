@@ -399,6 +399,14 @@ none of them. Thread t is 0 to 7.
      - R
      - Bit t is high when any blocked flag of thread t is set. Bits 31:8
        read 0.
+   * - 0x00C
+     - CONTROL
+     - RW
+     - Bit 0 (FULL_READ) makes every read of a group with an eligible thread
+       clock all 16 lane macros and both row-store copies, as in release
+       1.0 (*Balta-IBUF specification*, section *Read clocks*). The ports,
+       counters and STATUS are the same for either value. Bits 31:1 read 0
+       and ignore writes.
    * - 0x020 + 4t
      - INIT_CREDIT[t]
      - RW
@@ -429,15 +437,19 @@ none of them. Thread t is 0 to 7.
      - RW
      - Uops of t on the dispatch port with ``dispatch_parity_error`` set.
 
+Release 1.1 has no CONTROL register. Offset 0x00C is unmapped there, and an
+access to it ends with ``apb_pslverr``. No other offset differs.
+
 The counters are 32 bits wide and wrap at 2^32. Each counter adds, at the
 edge that ends a cycle, the events of that cycle, counted on the values that
 the dispatch port carries in it. A write to a counter loads the written
 value.
 
-A write to PRIORITY takes effect at the core edge at which the access is
-performed, and picks and first-place decisions after that edge use the new
-levels. A read returns the value at the core edge at which it is performed.
-Where that edge falls in the core's traffic is not fixed.
+A write to PRIORITY or CONTROL takes effect at the core edge at which the
+access is performed. Picks and first-place decisions after that edge use the
+new levels, and macro reads after it follow the new FULL_READ. A read
+returns the value at the core edge at which it is performed. Where that edge
+falls in the core's traffic is not fixed.
 
 A credit load takes effect at one core edge after the CREDIT_LOAD write is
 performed and before the APB side completes it, so a read of CREDIT_LIMIT
@@ -540,7 +552,7 @@ rising edge of the clock of the port concerned.
      - The thread that was cut short goes first.
    * - APB write to a counter and an increment of it at the same edge.
      - The counter holds the written value. The increment is lost.
-   * - APB write to PRIORITY or INIT_CREDIT during traffic.
+   * - APB write to PRIORITY, CONTROL or INIT_CREDIT during traffic.
      - Takes effect at the edge at which it is performed. Which traffic cycle
        that is, is free.
    * - APB access whose access phase is under way when the core reset

@@ -142,8 +142,8 @@ writes both copies.
 
 A fetch write clocks only the lane macros of the slots below its count, in
 the even or the odd half, and both row-store copies. A group reads in each
-cycle in which it has an eligible thread, and clocks only the macros from
-which its window can take slots (see Read clocks).
+cycle in which it has an eligible thread. Unless FULL_READ is set, it clocks
+only the macros from which its window can take slots (see Read clocks).
 
 The 36 macros cover 4,204.9 um2 (32 x 102.1 um2 and 4 x 234.1 um2). Each macro
 has a read clock ``rclk`` and a write clock ``wclk``, so the block has 72
@@ -230,7 +230,8 @@ The read pointer advances past the window. Past the end of row r it becomes
 Read clocks
 -----------
 
-Since release 1.1 a read clocks only the macros that the window can use. Let
+Since release 1.1 a read clocks only the macros that the window can use,
+while FULL_READ is 0. Let
 N = min(L, W) be the most instructions that the window can hold (4 when the
 other group also has an eligible thread, W otherwise) and last(r) =
 cnt(r) - 1. In the read of a window at row r, slot s, lane l clocks:
@@ -257,6 +258,22 @@ Two assertions hold the rule: a group clocks at most N lane macros per read
 (``a_lane_reads`` in ``ibuf_pick``), and every slot that A takes into a
 window came from a macro clocked in P (``a_slots_clocked`` in
 ``balta_ibuf``).
+
+Bit FULL_READ of the CONTROL register restores the read clocks of release
+1.0. While it is 1, every read of a group with an eligible thread clocks all
+16 lane macros and both row-store copies. FULL_READ is ORed into each lane
+enable and the copy-1 enable ahead of the AND with the group's eligible
+flag. Each enable drives both the wrapper's clock gate and the macro's
+``ren_in``. The dispatch, ``fetch_ready`` and credit ports, the counters and
+STATUS are the same for either value in every cycle, and only the read of
+CONTROL and the macros' read clocks differ. The bit may change at any core
+edge in traffic, because the enables with FULL_READ at 0 are a subset of
+those with FULL_READ at 1. A window therefore never takes a slot from a
+macro that was not clocked. ``a_lane_reads`` holds only while FULL_READ is 0,
+and ``a_full_reads`` in ``ibuf_pick`` holds that with FULL_READ at 1 every
+read of a group with an eligible thread clocks all 16 lane macros and both
+copies. FULL_READ is 0 after a core reset. CONTROL is specified in
+*Balta-IBUF interface*, section *Registers*.
 
 Rotation
 --------
@@ -871,6 +888,24 @@ clock pulses per cycle at 2.96 mW each (33.4 mW). The write clocks are the
 same in both releases (4.35 pulses per cycle). All macro figures rest on the
 typical-only SRAM model and are estimates.
 
+In release 1.2 the read clocks are those of release 1.1 while FULL_READ is 0
+and those of release 1.0 while it is 1, so the block draws about the power of
+release 1.1 or of release 1.0. The figures below are estimates on the
+typical-only macro model. The power with FULL_READ at 1 comes from the
+sign-off power check on ``workload_full`` (``-D
+power_run=+test=workload_full``), the same workload with the bit set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off power run, release 1.2
+     - FULL_READ = 0
+     - FULL_READ = 1
+   * - Block power
+     - 87.6 mW
+     - 119.9 mW
+
 IR drop
 -------
 
@@ -910,6 +945,13 @@ testbench is self-checking and written from this specification. It runs the
 reference model beside the design, compares each dispatch group with it, and
 acts as the back end, which returns the credits of each uop after a delay.
 A run is selected with ``+test=NAME`` and the random runs take ``+seed=N``.
+In release 1.2 ``+test=`` also takes a list of tests, run one after the
+other in one simulation with one verdict. Each test of a list starts as a run
+of its own, from the same seed, and the first behaves exactly as when run
+alone. The sign-off command allows a testbench twelve runs, so release 1.2's
+run list keeps the twelve runs of release 1.1 and adds its three tests after
+three of them: ``workload_pair,workload_full``, ``random,random_full`` (seed
+1) and ``apb,full_read_toggle``.
 
 .. list-table::
    :header-rows: 1
@@ -928,6 +970,10 @@ A run is selected with ``+test=NAME`` and the random runs take ``+seed=N``.
        rows, with each group alone and both together, check the uops of
        every cycle against the window sizes. Three bursts of one thread
        have windows that end at ends-group and begins-group instructions.
+   * - ``workload_full``
+     - The ``workload`` run with FULL_READ at 1. It prints
+       ``FIGURE full_read_dispatch_uops_per_cycle`` (8.00) and gives the
+       activity for the power with FULL_READ at 1.
    * - ``latency``
      - Rows written into empty buffers of one group while two threads of the
        other group keep it busy, at equal and at unequal levels. Prints the
@@ -939,6 +985,12 @@ A run is selected with ``+test=NAME`` and the random runs take ``+seed=N``.
        Even seeds also change the levels and reload the credits in
        mid-traffic. The group rules are asserted on every dispatch group, and
        the counters and credit totals are checked at the end.
+   * - ``random_full`` (seed 1)
+     - The ``random`` run with FULL_READ at 1.
+   * - ``full_read_toggle`` (seed 1)
+     - Random traffic with about 40 writes of CONTROL at random times,
+       read back now and then. Then an APB reset alone must keep CONTROL and
+       a core reset must clear it.
    * - ``credits``
      - Credit loads in mid-traffic, lowered limits, a thread starved of one
        class while the others keep full rate, and a back end that checks
@@ -1005,3 +1057,38 @@ of it read clock. The change is confined to the read enables (section *Read
 clocks*) and their two assertions. Addresses, data, the rotator, the
 pipeline, the ports and the pin order are unchanged, and the layout keeps the
 outline, floorplan and grid of release 1.0.
+
+
+Release 1.2
+===========
+
+Release 1.2 adds the CONTROL register at offset 0x00C with its bit FULL_READ
+(section *Read clocks*). The read clocks of release 1.1 follow a rule that is
+easy to get wrong, and a fault in it would dispatch stale instructions.
+FULL_READ is a fallback to the read clocks of release 1.0. With the bit at 0
+the block behaves as release 1.1. Release 1.1 lacks CONTROL, and an access to
+0x00C there ends with ``apb_pslverr``. No other offset changes.
+
+The RTL, testbench and reference model of release 1.1 stay locked. The
+changes of release 1.2 to all three are one patch (``eco/full_read.patch``),
+which the build applies to a copy of the sources. Of the testbench runs of
+release 1.1 only ``apb`` changes. It took 0x00C as an unmapped offset and
+takes 0x014 in its place.
+
+The layout is a functional ECO on the routed database of release 1.1. It
+adds 58 cells. Of these, 53 make the logic: the CONTROL flop and its clock
+gate (``u_control_gate``), the word decode, the read-data and error terms,
+one AND per group of FULL_READ with the group's copy-0 enable, and 34 ORs,
+one on the read enable of each of the 17 wrappers per group (16 lane macros
+and row-store copy 1). The other 5 are buffers of the repair. The cells are
+placed on sites freed by removing only the 249 fill cells under them, and
+the gaps that they leave are filled again with 32 fill cells. The outline,
+floorplan, pins, the placement of every cell of release 1.1 and the buffers
+of the clock tree stay as released. The new clock gate is connected to the
+clock net of ``u_regs.u_priority_gate``, and the new flop joins the
+core-clock scan chain of its stripe (chain 4), which grows to 649 flops and
+now delivers the complement of what is shifted in. Sign-off checks the
+layout against that of release 1.1 and accepts at most 200 added cells
+(refill included), removed cells that are fill only, and no moved cell.
+The review of the ECO plan is recorded in *Balta-IBUF design review* (rows
+ER-1 to ER-5).
