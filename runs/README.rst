@@ -127,3 +127,30 @@ used RTL that was not yet committed, and are kept for what they decided.
      - 0
      - 9,286
      - *Release 1.1*
+   * - release 1.2 change, first sign-off run on the change's layout
+     - sign-off
+     - +45.6
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 9,292
+     - *Release 1.2* (failed on the bench's 15 runs and a frozen exception)
+   * - release 1.2 change, bench in twelve runs, ``signoff run --record``
+     - sign-off
+     - +45.6
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 9,292
+     - *Release 1.2*
+   * - release 1.2, ``make signoff`` with ``--release``, commit 9b9baac
+     - sign-off
+     - +45.6
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 9,292
+     - *Release 1.2*

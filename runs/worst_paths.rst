@@ -265,3 +265,155 @@ A layout in which the credit counters were renamed (``u_credit.counter`` to
 ``FAIL D credit loop: no register matches ^u_credit\.counter\[``, the other
 classes timed, a last line of ``FAIL`` and exit status 1 (release 1.0 run of
 the script).
+
+Release 1.2
+===========
+
+Release 1.2's layout was timed the same way, on the development build of
+commit 9b9baac, which its release run rebuilt byte for byte, with the
+parasitics of the release 1.2 record run (``build/signoff/balta_ibuf_eco1``).
+The three classes of the change's cells are added: the fan-out of
+``u_regs.full_read`` in func, and its two scan links in shift. The last two
+columns are release 1.1's, from the table above. Trimmed paths are in
+*Worst path excerpts* of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Setup, SS
+     - Hold, FF
+     - 1.1 setup
+     - 1.1 hold
+   * - P read-pointer loop
+     - +65.5
+     - +25.9
+     - +65.5
+     - +25.9
+   * - P window sizing (row masks into P)
+     - +60.2
+     - +89.9
+     - +60.2
+     - +89.9
+   * - D credit loop
+     - +77.9
+     - +38.4
+     - +78.0
+     - +38.4
+   * - D decision into the X selects
+     - +58.1
+     - +20.3
+     - +65.9
+     - +20.3
+   * - Macro read data into the rotators
+     - +169.9
+     - +196.1
+     - +170.0
+     - +196.1
+   * - C compaction
+     - +82.4
+     - +32.4
+     - +83.7
+     - +32.4
+   * - X packing and PC add
+     - +88.9
+     - +33.7
+     - +88.9
+     - +33.7
+   * - F accept and free rows
+     - +45.6
+     - +27.8
+     - +45.9
+     - +26.4
+   * - Fetch in
+     - +45.6
+     - +26.3
+     - +45.9
+     - +25.0
+   * - ``fetch_ready`` out
+     - +295.2
+     - +74.3
+     - +294.9
+     - +75.7
+   * - Credit and flush in
+     - +146.3
+     - +24.2
+     - +146.6
+     - +24.1
+   * - Dispatch out
+     - +186.6
+     - +49.4
+     - +186.4
+     - +50.9
+   * - APB in
+     - +2,364.2
+     - +29.7
+     - +2,364.6
+     - +29.7
+   * - APB out
+     - +2,643.6
+     - +74.0
+     - +2,643.5
+     - +74.0
+   * - APB to core crossing
+     - +134.1
+     - no check
+     - +139.5
+     - no check
+   * - Core to APB crossing
+     - +650.1
+     - no check
+     - +650.1
+     - no check
+   * - Flop to macro
+     - +80.0
+     - +17.9
+     - +80.0
+     - +17.9
+   * - Macro to flop
+     - +169.9
+     - +177.1
+     - +170.0
+     - +177.0
+   * - Read clock-gate enables
+     - +61.7
+     - +130.2
+     - +86.8
+     - +120.8
+   * - FULL_READ fan-out (new)
+     - +235.3
+     - +28.9
+     - none
+     - none
+   * - Shift mode, any path
+     - +134.1
+     - +13.8
+     - +139.5
+     - +15.2
+   * - Shift mode, scan inputs
+     - +6,706.9
+     - +13.8
+     - +6,706.9
+     - +15.2
+   * - Shift mode, link into FULL_READ (new)
+     - +9,803.3
+     - +24.5
+     - none
+     - none
+   * - Shift mode, link out of FULL_READ (new)
+     - +9,786.6
+     - +28.9
+     - none
+     - none
+
+The fan-out of FULL_READ has +235.3 ps, because the flop is launched at the
+latency of the configuration registers and its worst path, six cells across
+the band, takes 463 ps of cell delay. The ORs on the read enables cost the
+read clock-gate enables 25.1 ps of setup (+61.7 ps against +86.8 ps). The
+two new scan links hold by +24.5 and +28.9 ps at FF in shift. The worst hold
+of the block, +13.8 ps on the scan link from ``u_credit.difference[192]`` to
+``u_credit.counter[217]``, lies outside the change: that net and its clocks
+are unchanged in the DEF, and its figure moved with the extraction of
+rerouted neighbours (run record *Release 1.2*). The other classes moved by
+at most 7.8 ps, in the D decision class at SS.
