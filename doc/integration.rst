@@ -7,11 +7,34 @@ an outline of 210.72 um by 95.85 um with 36 register file macros along its
 north edge, the fetch, credit and dispatch ports on its south edge facing the
 decode and rename block, and an APB slave for its settings. It runs at
 1.1 GHz at the SS corner on ``core_clk`` and at 200 MHz on ``apb_clk``.
-Release 1.1 is commit 4bb07d6. Every figure in these notes comes from its
+Release 1.2 is commit 9b9baac. Every figure in these notes comes from its
 release run, in which ``make signoff`` rebuilt the block from a clean
-checkout and an empty build folder (run record *Release 1.1*), unless a
-section names another run. Release 1.0 is commit 10d2212 (run record
-*Release 1.0*).
+checkout and an empty build folder (run record *Release 1.2*), unless a
+section names another run. Release 1.1 is commit 4bb07d6 and release 1.0 is
+commit 10d2212 (run records *Release 1.1* and *Release 1.0*).
+
+Changes in release 1.2
+======================
+
+For the integrator one thing changes: the CONTROL register at APB offset
+0x00C (*Balta-IBUF interface*, section *Registers*). Its bit FULL_READ, 0
+after a core reset, makes every read of a group clock all 16 lane macros and
+both row-store copies, as in release 1.0. Release 1.1 lacks CONTROL, and an
+access to 0x00C there ends with ``apb_pslverr``. The ports, pins, pin order,
+outline, grid and budgets are those of release 1.1, and every cell of
+release 1.1 keeps its place. What the top sees of the change:
+
+* Power. The block draws 87.6 mW with FULL_READ at 0, as release 1.1, and
+  119.9 mW with FULL_READ at 1, near release 1.0's 121.3 mW, in the sign-off
+  power run of ``workload`` and of ``workload_full`` (estimates on the
+  typical-only macro model). A supply sized for release 1.1 alone is short
+  by that difference when software sets the bit.
+* Scan. The CONTROL flop joins chain 4, which holds 649 flops and now
+  delivers the complement of what is shifted in (section Test).
+* Timing. The worst hold slack inside the block is +13.8 ps at FF (+15.2 ps
+  in 1.1), on a scan link whose wires are unchanged. The views change only
+  in the new register's paths, and their check agreed as before (section
+  Views).
 
 Changes in release 1.1
 ======================
@@ -40,7 +63,8 @@ Views
 
 ``make views`` writes the views from the final routed database into
 ``build/views``, and ``make check-views`` checks them against the layout.
-Both run inside ``make signoff``, so the views of a release come from the same
+Both run inside ``make signoff`` on release 1.2's layout (``VIEW_SOURCE_DIR``
+set to ``build/eco/pnr``), so the views of a release come from the same
 layout that the sign-off command passed. Nothing in ``build/`` is committed,
 and every view is rebuilt from the commit.
 
@@ -115,9 +139,10 @@ Rebuilding
 
 From a checkout with the tools that *Tools* names installed::
 
-   make gds THREADS=8          # synthesis, layout and GDS, about 6 minutes
-   make views check-views THREADS=8
-   make signoff                # everything above and the whole sign-off, about 35 minutes
+   make gds THREADS=8          # release 1.1: synthesis, layout and GDS, about 6 minutes
+   make eco-gds eco-synth THREADS=8    # release 1.2's change and the patched RTL's synthesis, about 2 minutes
+   make views check-views VIEW_SOURCE_DIR=build/eco/pnr THREADS=8
+   make signoff                # everything above and both sign-offs, about 80 minutes
    make ir-bumps THREADS=8     # drop with the supplies fed at bumps, about 12 minutes
 
 Release 1.0 rebuilds the same way from a checkout of commit 10d2212.
@@ -235,33 +260,34 @@ clock report in the release run.
      - FF min, mean, max (ps)
    * - flops, not gated
      - 1,398
-     - 238.9, 246.4, 253.2
-     - 138.5, 144.9, 152.2
+     - 238.9, 247.2, 256.5
+     - 138.5, 145.3, 152.2
    * - flops behind clock gates
-     - 8,326
+     - 8,327
      - 230.1, 239.7, 249.2
-     - 131.4, 141.7, 150.7
+     - 131.4, 141.7, 150.8
    * - macro ``rclk``
      - 36
-     - 232.2, 248.1, 261.3
-     - 138.8, 147.2, 158.9
+     - 232.2, 248.2, 261.3
+     - 138.8, 147.3, 158.9
    * - macro ``wclk``
      - 36
-     - 234.6, 254.4, 261.9
-     - 139.3, 152.0, 159.1
+     - 234.6, 254.5, 262.0
+     - 139.3, 152.1, 159.1
    * - ``apb_clk`` flops
      - 84
-     - 110.9, 113.1, 114.2
+     - 110.9, 113.2, 114.2
      - 61.5, 63.1, 64.0
 
-The skew over the flops and macro clock pins of ``core_clk`` is 31.8 ps at SS
-and 27.6 ps at FF, and over the flops of ``apb_clk`` 3.3 ps and 2.5 ps. The
+The skew over the flops and macro clock pins of ``core_clk`` is 31.9 ps at SS
+and 27.7 ps at FF, and over the flops of ``apb_clk`` 3.3 ps and 2.5 ps. The
 macro clock pins are the latest sinks; their means lie 8 to 15 ps after that
-of the gated flops.
+of the gated flops. The CONTROL flop (``u_regs.full_read``) takes the clock at
+246.9 ps at SS and 143.5 ps at FF, among the gated flops.
 
 The port budgets count from the mean arrival of each clock at the
-registers, as the sign-off command measures it: 223.2 ps for ``core_clk``
-and 105.7 ps for ``apb_clk`` at SS, 165.0 ps and 75.8 ps at TT, and 132.2 ps
+registers, as the sign-off command measures it: 223.4 ps for ``core_clk``
+and 105.7 ps for ``apb_clk`` at SS, 165.1 ps and 75.8 ps at TT, and 132.3 ps
 and 59.1 ps at FF. A top that clocks its own registers at these arrivals sees
 the budgets as stated.
 
@@ -281,8 +307,8 @@ Every flip-flop is a scan flop. Sixteen chains run from ``scan_in[n]`` to
      - Inverting
    * - 0 to 14
      - ``core_clk``
-     - 648 or 649
-     - chains 3, 7, 11 and 14 deliver the complement of what was shifted in
+     - 648 or 649 (chain 4 holds the CONTROL flop)
+     - chains 3, 4, 7, 11 and 14 deliver the complement of what was shifted in
    * - 15
      - ``apb_clk``
      - 84
@@ -341,6 +367,11 @@ strap over the M9 pins along their length or place its bumps closer. The
 drop includes 1.2 mW for each macro on top of its Liberty power and is an
 estimate.
 
+These figures come from the power run with FULL_READ at 0. With FULL_READ at
+1 the macros draw about release 1.0's current, whose layout dropped 1.02% on
+VSS fed over the pins and 3.96% fed at the bumps. Neither was measured on
+release 1.2's layout.
+
 Macro model
 ===========
 
@@ -362,7 +393,7 @@ Known weaknesses
      - Run
    * - IR drop with bumps at 50 um instead of full straps
      - VSS 2.74%, over the 2.5% limit (3.96% in 1.0)
-     - ``make ir-bumps`` on the release run's layout
+     - ``make ir-bumps`` on release 1.1's layout, not run on 1.2's
    * - Macro timing and power from a typical-only model
      - 73.9 mW of the 87.6 mW total is macro power (estimate)
      - release run, ``power`` check
@@ -370,8 +401,11 @@ Known weaknesses
      - 17.9 ps
      - release run, project hold check
    * - Hold slack of the whole block at FF
-     - 15.2 ps on a scan link (37.1 ps at SS)
+     - 13.8 ps on a scan link (37.1 ps at SS; 15.2 ps in 1.1)
      - release run, ``slack`` check
+   * - Power with FULL_READ at 1
+     - 119.9 mW, 106.1 mW of it macro power (estimate)
+     - sign-off power check on ``workload_full``
    * - Timing models not yet read by the core's own top-level timing
      - checked only against the block's timing by the view check
      - release run, view check
