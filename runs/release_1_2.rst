@@ -45,6 +45,11 @@ for byte: the change's DEF, GDS and netlist and the patched RTL's synthesis
 have the same md5 sums as the development build (DEF 9f71dd29...). The views
 agreed with the block within 2.9 ps at every port, as in release 1.1.
 
+``.ci/run`` on a fresh clone of commit 15eea2d, with an empty ``HOME`` and
+``CI=true``, passed 22 of 22 steps of ``make ci`` in 32 minutes, the function
+checks of both designs, the change, its equivalence and its variants among
+them.
+
 Start database
 ==============
 
