@@ -7,7 +7,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell cat rtl/files.f 2>/dev/null))
 ECO_CASES := $(ECO_DIR)/cases
 ECO_FAULTS := $(wildcard tests/cases/review_pr1_*.patch tests/cases/clock_gate_*.patch tests/cases/eco_*.patch)
 
-ECO_INPUTS := $(PNR_DIR)/final.odb flow/settings.tcl flow/eco_full_read.tcl flow/eco_queries.tcl \
+CHANGE_INPUTS := $(PNR_DIR)/final.odb $(FLOW_SETTINGS) flow/eco_full_read.tcl flow/eco_queries.tcl \
   flow/stage_reports.tcl $(PNR_SDC) tools/eco.mk
 ECO_ENV = $(PNR_ENV) RESULTS_DIR=$(ECO_PNR_DIR) ECO_START=$(PNR_DIR)/final.odb
 
@@ -18,17 +18,23 @@ eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 eco-layout: $(ECO_PNR_DIR)/final.odb
 eco-gds: $(ECO_PNR_DIR)/final.gds
 
+# patched_copy SRC CASES PATCHES: the RTL, bench and model copied to SRC with
+# the patches applied in order, and the planted faults retargeted to the copy
+define patched_copy
+	rm -rf $(1) $(2)
+	mkdir -p $(1) $(2)
+	cp -r rtl tb model $(1)/
+	for patch in $(3); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+	for case in $(ECO_FAULTS); do \
+	  sed -e 's#^\(---\|+++\) \([ab]\)/\(rtl\|tb\|model\)/#\1 \2/$(1)/\3/#' $$case > $(2)/$$(basename $$case); \
+	done
+	touch $@
+endef
+
 # the patched copy of the RTL, bench and model, and the planted faults
 # retargeted to it
 $(ECO_SRC)/applied: $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/* model/* rtl/macros/*) $(ECO_FAULTS)
-	rm -rf $(ECO_SRC) $(ECO_CASES)
-	mkdir -p $(ECO_SRC) $(ECO_CASES)
-	cp -r rtl tb model $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	for case in $(ECO_FAULTS); do \
-	  sed -e 's#^\(---\|+++\) \([ab]\)/\(rtl\|tb\|model\)/#\1 \2/$(ECO_SRC)/\3/#' $$case > $(ECO_CASES)/$$(basename $$case); \
-	done
-	touch $@
+	$(call patched_copy,$(ECO_SRC),$(ECO_CASES),$(ECO_PATCH))
 
 # synthesis of the patched copy, by the synthesis rule in a make of its own
 ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
@@ -37,8 +43,8 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SRC)/applied
 endif
 
 # the change on release 1.1's routed database
-$(ECO_PNR_DIR)/final.stamp: $(ECO_INPUTS) FORCE
-	$(call content_stamp,$(ECO_INPUTS))
+$(ECO_PNR_DIR)/final.stamp: $(CHANGE_INPUTS) FORCE
+	$(call content_stamp,$(CHANGE_INPUTS))
 
 $(ECO_PNR_DIR)/final.odb: $(ECO_PNR_DIR)/final.stamp
 	@start=$$(date +%s); \

@@ -4,12 +4,16 @@ SCAN ?= 1
 PNR_TOOL := laypnr
 PICTURE_TOOL := openroad
 
-PNR_ENV := TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RESULTS_DIR=$(PNR_DIR) \
-  NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) SCAN=$(SCAN)
+# a speed grade's own settings, which flow/settings.tcl reads over its own
+GRADE_SETTINGS ?=
+FLOW_SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
 
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+PNR_ENV := TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RESULTS_DIR=$(PNR_DIR) \
+  NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) SCAN=$(SCAN)$(if $(GRADE_SETTINGS), GRADE_SETTINGS=$(GRADE_SETTINGS))
+
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
   flow/south_pins.txt $(wildcard flow/scan_swap.tcl) tools/pnr.mk
-PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb flow/settings.tcl flow/place.tcl flow/design_checks.tcl $(PNR_SDC) \
+PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(FLOW_SETTINGS) flow/place.tcl flow/design_checks.tcl $(PNR_SDC) \
   $(wildcard flow/scan_stitch.tcl) tools/pnr.mk
 
 .PHONY: floorplan place picture check-floorplan FORCE

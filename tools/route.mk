@@ -1,9 +1,9 @@
 PYTHON_EXE ?= python3
 
-CTS_INPUTS := $(PNR_DIR)/2_place.odb flow/settings.tcl flow/cts.tcl flow/stage_reports.tcl $(PNR_SDC) tools/route.mk
-ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb flow/settings.tcl flow/route.tcl flow/stage_reports.tcl $(PNR_SDC) tools/route.mk
-ECO_INPUTS := $(PNR_DIR)/4_route.odb flow/settings.tcl flow/eco.tcl flow/stage_reports.tcl $(PNR_SDC) tools/route.mk
-FINISH_INPUTS := $(PNR_DIR)/5_eco.odb flow/settings.tcl flow/finish.tcl flow/stage_reports.tcl $(PNR_SDC) tools/route.mk
+CTS_INPUTS := $(PNR_DIR)/2_place.odb $(FLOW_SETTINGS) flow/cts.tcl flow/stage_reports.tcl $(PNR_SDC) tools/route.mk
+ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(FLOW_SETTINGS) flow/route.tcl flow/stage_reports.tcl $(PNR_SDC) tools/route.mk
+ECO_INPUTS := $(PNR_DIR)/4_route.odb $(FLOW_SETTINGS) flow/eco.tcl flow/stage_reports.tcl $(PNR_SDC) tools/route.mk
+FINISH_INPUTS := $(PNR_DIR)/5_eco.odb $(FLOW_SETTINGS) flow/finish.tcl flow/stage_reports.tcl $(PNR_SDC) tools/route.mk
 
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -1,6 +1,8 @@
 VIEWS_DIR := $(BUILD)/views
 # the routed database that the views are written from
 VIEW_SOURCE_DIR ?= $(PNR_DIR)
+# the constraints are constraints/MODE$(SDC_SUFFIX).sdc, and a grade's carry its suffix
+SDC_SUFFIX ?=
 VIEW_CORNERS := ss tt ff
 SHIFT_VIEW_CORNERS := ss ff
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
@@ -16,7 +18,7 @@ views: $(VIEW_FILES)
 # view_session NAME MODE CORNER KIND: one place-and-route session of flow/views.tcl
 define view_session
 	@mkdir -p $(VIEWS_DIR)
-	$(PNR_ENV) RESULTS_DIR=$(VIEW_SOURCE_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_KIND=$(4) SDC_FILE=constraints/$(2).sdc \
+	$(PNR_ENV) RESULTS_DIR=$(VIEW_SOURCE_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_KIND=$(4) SDC_FILE=constraints/$(2)$(SDC_SUFFIX).sdc \
 	  VIEW_TIMER_TCL=tools/views_timer.tcl \
 	  $(PNR_TOOL) -exit -threads $(THREADS) -log $(VIEWS_DIR)/$(1).log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/$(1).log; rm -f $@; exit 1; }
@@ -25,13 +27,13 @@ define view_session
 	@[ -s $@ ] || { echo "$@ was not written"; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl tools/views_timer.tcl constraints/func.sdc
+$(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl tools/views_timer.tcl constraints/func$(SDC_SUFFIX).sdc
 	$(call view_session,func_liberty_$*,func,$*,liberty)
 
-$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl tools/views_timer.tcl constraints/shift.sdc
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl tools/views_timer.tcl constraints/shift$(SDC_SUFFIX).sdc
 	$(call view_session,shift_liberty_$*,shift,$*,liberty)
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl constraints/%.sdc
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl constraints/%$(SDC_SUFFIX).sdc
 	$(call view_session,$*_sdc,$*,ss,sdc)
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEW_SOURCE_DIR)/final.odb flow/views.tcl
@@ -60,6 +62,7 @@ $(VIEWS_DIR)/clock_report.txt: $(VIEWS_DIR)/$(TOP).spef scripts/clock_report.tcl
 # one instance and timed there against the routed block, one session for each
 # role, mode and corner. The block sessions run side by side, one thread each.
 CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
+CHECK_VIEWS_CONFIG ?= signoff/$(TOP).toml
 CHECK_VIEWS ?= $(foreach corner,$(VIEW_CORNERS),func_$(corner)) $(foreach corner,$(SHIFT_VIEW_CORNERS),shift_$(corner))
 CHECK_VIEWS_WORK ?= $(CHECKS_DIR)/views
 CHECK_VIEWS_DEF ?= $(VIEW_SOURCE_DIR)/final.def
@@ -69,7 +72,7 @@ CHECK_VIEWS_PARENT := $(CHECK_VIEWS_WORK)/$(TOP)_parent.v
 # views_session ROLE VIEW: one timing session of scripts/check_views.tcl
 define views_session
 PLATFORM_DIR=$(PLATFORM_DIR) CHECK_ROLE=$(1) CHECK_MODE=$${$(2)%_*} CHECK_CORNER=$${$(2)#*_} \
-  CHECK_SDC=constraints/$${$(2)%_*}.sdc CHECK_DEF=$(CHECK_VIEWS_DEF) CHECK_SPEF=$(CHECK_VIEWS_SPEF) \
+  CHECK_SDC=constraints/$${$(2)%_*}$(SDC_SUFFIX).sdc CHECK_DEF=$(CHECK_VIEWS_DEF) CHECK_SPEF=$(CHECK_VIEWS_SPEF) \
   CHECK_LEF=$(CHECK_VIEWS_DIR)/$(TOP).lef CHECK_LIBERTY=$(CHECK_VIEWS_DIR)/$(TOP)_$${$(2)}.lib \
   CHECK_NETLIST=$(CHECK_VIEWS_PARENT) CHECK_LATENCY=$(CHECK_VIEWS_WORK)/$${$(2)}_block.txt \
   CHECK_OUTPUT=$(CHECK_VIEWS_WORK)/$${$(2)}_$(1).txt \
@@ -81,7 +84,7 @@ check-views:
 	@rm -rf $(CHECK_VIEWS_WORK)
 	@mkdir -p $(CHECK_VIEWS_WORK)
 	@status=0; \
-	python3 scripts/check_views.py pins --rtl rtl/$(TOP).sv --top $(TOP) --config signoff/$(TOP).toml \
+	python3 scripts/check_views.py pins --rtl rtl/$(TOP).sv --top $(TOP) --config $(CHECK_VIEWS_CONFIG) \
 	  --lef $(CHECK_VIEWS_DIR)/$(TOP).lef --liberty $(foreach view,$(CHECK_VIEWS),$(CHECK_VIEWS_DIR)/$(TOP)_$(view).lib) \
 	  || status=1; \
 	python3 scripts/check_views.py parent --lef $(CHECK_VIEWS_DIR)/$(TOP).lef --top $(TOP) \
