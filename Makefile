@@ -15,6 +15,7 @@ include tools/route.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/grade.mk
 
 ci:
 	bash scripts/ci.sh

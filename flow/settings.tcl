@@ -81,3 +81,14 @@ set REPORT_PATH_COUNT 20
 # remain after sign-off's extraction and inside the core's flat timing, which
 # reads hold inside a block a few ps worse than the block alone.
 set HOLD_MARGIN 15
+
+# constraints
+# Checks that time the layout read constraints/MODE$SDC_SUFFIX.sdc.
+set SDC_SUFFIX ""
+
+# speed grade
+# A grade's own settings, named by GRADE_SETTINGS relative to the project's
+# root, are read over these. Releases 1.1 and 1.2 leave it unset.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source [file join [file dirname [file dirname [file normalize [info script]]]] $::env(GRADE_SETTINGS)]
+}

@@ -168,6 +168,15 @@ def bits_of(ports):
     return bits
 
 
+def configs(path):
+    """The configuration and the files that it includes, in order; paths count from the project's root."""
+    config = tomllib.loads(path.read_text())
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        yield from configs(Path(name))
+    yield config
+
+
 def check_pins(args):
     failures = 0
 
@@ -177,8 +186,8 @@ def check_pins(args):
         failures += not ok
 
     rtl = bits_of(rtl_ports(args.rtl, args.top))
-    config = tomllib.loads(Path(args.config).read_text())
-    inserted = [pattern for entry in config.get("inserted", []) for pattern in entry.get("ports", [])]
+    inserted = [pattern for config in configs(Path(args.config))
+                for entry in config.get("inserted", []) for pattern in entry.get("ports", [])]
     lef = lef_pins(args.lef, args.top)
 
     # rtl against lef

@@ -86,5 +86,5 @@ if {$spef ne ""} {
 
 # constraints against the built tree
 set ::clock_tree_built 1
-read_sdc $root/constraints/func.sdc
+read_sdc $root/constraints/func$SDC_SUFFIX.sdc
 set_propagated_clock [all_clocks]

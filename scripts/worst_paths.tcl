@@ -102,7 +102,7 @@ suppress_message STA 1010
 # scan_en low and the figures match the sign-off timing.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $root/constraints/$mode.sdc
+read_sdc $root/constraints/$mode$SDC_SUFFIX.sdc
 set_propagated_clock [all_clocks]
 
 # endpoint selectors
