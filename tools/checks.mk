@@ -74,30 +74,39 @@ $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --output $@
 
-# four-state run of the testbench's xcheck test on the RTL and on a netlist
+# four-state run of the testbench's xcheck test on the RTL and on a netlist,
+# and any other runs of XCHECK_TESTS on both
 # A run passes only when the simulator ends without error and the last line
 # of its log is the testbench's pass line.
+XCHECK_TESTS ?= xcheck
+# options of the netlist runs, such as a random two-state start of the block
+XCHECK_NETLIST_OPTIONS ?=
+
 xcheck: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/xcheck
 	@status=0; \
 	[ -n "$(XCHECK_RTL)" ] && [ -n "$(XCHECK_BENCH)" ] || { echo "FAIL design       no files read from design.json"; status=1; }; \
 	[ -f "$(XCHECK_NETLIST)" ] || { echo "FAIL netlist      $(XCHECK_NETLIST) does not exist"; status=1; }; \
-	for run in rtl netlist; do \
-	  [ $$status = 0 ] || break; \
-	  log=$(CHECKS_DIR)/xcheck/$$run.log; \
-	  if [ $$run = rtl ]; then design="$(XCHECK_RTL)"; options=; \
-	  else design="$(XCHECK_NETLIST)"; options=-nospecify; fi; \
-	  $(SIMULATE) --cache $(CHECKS_DIR)/xcheck/cache --timescale $(XCHECK_TIMESCALE) $$options $(XCHECK_INCLUDES) \
-	    --top $(XCHECK_TOP) -v $(CELL_MODELS) $$design $(MACRO_MODELS) $(XCHECK_BENCH) \
-	    +test=xcheck +period_ns=$(XCHECK_PERIOD) > $$log 2>&1; \
-	  code=$$?; \
-	  if [ $$code = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
-	    printf '%s %-12s %s\n' PASS $$run "no unknown control output after reset"; \
-	  else \
-	    printf '%s %-12s %s\n' FAIL $$run "exit $$code, last line: $$(tail -1 $$log)"; \
-	    grep -m 3 '^ERROR\|error' $$log; \
-	    status=1; \
-	  fi; \
+	for test in $(XCHECK_TESTS); do \
+	  for run in rtl netlist; do \
+	    [ $$status = 0 ] || break 2; \
+	    log=$(CHECKS_DIR)/xcheck/$${test}_$$run.log; \
+	    if [ $$run = rtl ]; then design="$(XCHECK_RTL)"; options=; \
+	    else design="$(XCHECK_NETLIST)"; options="-nospecify $(XCHECK_NETLIST_OPTIONS)"; fi; \
+	    $(SIMULATE) --cache $(CHECKS_DIR)/xcheck/cache --timescale $(XCHECK_TIMESCALE) $$options $(XCHECK_INCLUDES) \
+	      --top $(XCHECK_TOP) -v $(CELL_MODELS) $$design $(MACRO_MODELS) $(XCHECK_BENCH) \
+	      +test=$$test +period_ns=$(XCHECK_PERIOD) > $$log 2>&1; \
+	    code=$$?; \
+	    if [ $$test = xcheck ]; then what="no unknown control output after reset"; \
+	    else what="+test=$$test at $(XCHECK_PERIOD) ns"; fi; \
+	    if [ $$code = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	      printf '%s %-20s %s\n' PASS "$$test $$run" "$$what"; \
+	    else \
+	      printf '%s %-20s %s\n' FAIL "$$test $$run" "exit $$code, last line: $$(tail -1 $$log)"; \
+	      grep -m 3 '^ERROR\|error' $$log; \
+	      status=1; \
+	    fi; \
+	  done; \
 	done; \
 	if [ $$status = 0 ]; then echo PASS; else echo FAIL; exit 1; fi
 
