@@ -121,11 +121,13 @@ def main():
 
     with open(args.config) as handle:
         config = handle.read()
-    if not re.search(r"^\[power\]\s*$", config, re.M):
-        sys.exit(f"bump_sources: {args.config} has no [power] table")
     if re.search(r"^\s*sources\.", config, re.M):
         sys.exit(f"bump_sources: {args.config} already has power sources")
-    config = re.sub(r"^\[power\]\s*$", "[power]\n" + "\n".join(lines), config, count=1, flags=re.M)
+    # the [power] table may stand in an included part, whose keys add up with these
+    if re.search(r"^\[power\]\s*$", config, re.M):
+        config = re.sub(r"^\[power\]\s*$", "[power]\n" + "\n".join(lines), config, count=1, flags=re.M)
+    else:
+        config = config.rstrip("\n") + "\n\n[power]\n" + "\n".join(lines) + "\n"
     # paths in the configuration count from the project root, where the sign-off command runs
     with open(args.output, "w") as handle:
         handle.write(config)

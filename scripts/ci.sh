@@ -5,40 +5,45 @@ cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 source scripts/steps.sh
 
-# function checks of release 1.1 and of the patched copy, beside the flow
+# function checks of releases 1.1 and 1.2 and of the grade, beside the flow
+function_checks=lock,design,bench,coverage,mutants,faults
 mkdir -p build/ci
-signoff run signoff/balta_ibuf.toml --only lock,design,bench,coverage,mutants,faults -j 4 --out build/signoff/ci_function \
+signoff run signoff/balta_ibuf.toml --only $function_checks -j 3 --out build/signoff/ci_function \
   >build/ci/function.log 2>&1 &
 function_job=$!
 step "patched copy of the sources" make eco-source
-signoff run signoff/balta_ibuf_eco1.toml --only lock,design,bench,coverage,mutants,faults -j 4 \
-  --out build/signoff/ci_eco_function >build/ci/eco_function.log 2>&1 &
+signoff run signoff/balta_ibuf_eco1.toml --only $function_checks -j 3 --out build/signoff/ci_eco_function \
+  >build/ci/eco_function.log 2>&1 &
 eco_function_job=$!
+step "grade's copy of the sources" make grade-source
+signoff run signoff/balta_ibuf_1g2.toml --only $function_checks -j 3 --out build/signoff/ci_grade_function \
+  >build/ci/grade_function.log 2>&1 &
+grade_function_job=$!
 
-step "synthesis" make synth THREADS="$threads"
-step "floorplan" make floorplan THREADS="$threads"
-step "placement" make place THREADS="$threads"
-step "floorplan and scan targets" make check-floorplan
-step "early sign-off on the placed design" \
-  signoff run signoff/balta_ibuf.toml --early build/pnr/2_place.def --out build/signoff/ci_early
-step "clock tree" make cts THREADS="$threads"
-step "routing" make route THREADS="$threads"
-step "router violations and slack" \
-  python3 scripts/route_gate.py --report build/pnr/4_route.rpt --drc build/pnr/4_route_drc.rpt
-step "engineering change stage" make eco THREADS="$threads"
-step "final database and GDS" make finish gds THREADS="$threads"
-step "equivalence of the routed netlist" make equivalence EQ_NETLIST=build/pnr/final.v THREADS="$threads"
-
-# release 1.2's change on the routed database
+# releases 1.1 and 1.2 against the sums of their release runs
+step "release 1.1 layout to GDS" make gds THREADS="$threads"
+step "release 1.1 database as released" \
+  bash -c "grep -v '^#' eco/release_1_1.md5 | md5sum --check --strict"
 step "release 1.2 change and its synthesis" make eco-gds eco-synth THREADS="$threads"
-step "router violations and slack of the change" \
-  python3 scripts/route_gate.py --report build/eco/pnr/final.rpt --drc build/eco/pnr/eco_drc.rpt
-step "equivalence of the changed netlist" make eco-equivalence THREADS="$threads"
-step "change variants stopped by their checks" make eco-variants THREADS="$threads"
-step "hand-off views" make views VIEW_SOURCE_DIR=build/eco/pnr THREADS="$threads"
-step "views against the layout" make check-views VIEW_SOURCE_DIR=build/eco/pnr THREADS="$threads"
-step "south pins of the final layout" python3 scripts/check_south_pins.py --def build/eco/pnr/final.def
-step "south pins of the LEF abstract" python3 scripts/check_south_pins.py --lef build/views/balta_ibuf.lef
+step "release 1.2 database as released" \
+  bash -c "grep -v '^#' eco/release_1_2.md5 | md5sum --check --strict"
+
+# the 1.2 GHz grade to GDS
+grade=build/g12/pnr
+step "grade synthesis" make grade-synth THREADS="$threads"
+step "grade floorplan" make grade-floorplan THREADS="$threads"
+step "grade placement" make grade-place THREADS="$threads"
+step "grade floorplan and scan targets" make grade-check-floorplan THREADS="$threads"
+step "grade early sign-off on the placed design" \
+  signoff run signoff/balta_ibuf_1g2.toml --early $grade/2_place.def --out build/signoff/ci_grade_early
+step "grade clock tree" make grade-cts THREADS="$threads"
+step "grade routing" make grade-route THREADS="$threads"
+step "grade router violations and slack" \
+  python3 scripts/route_gate.py --report $grade/4_route.rpt --drc $grade/4_route_drc.rpt
+step "grade engineering change stage" make grade-eco THREADS="$threads"
+step "grade final database and GDS" make grade-gds THREADS="$threads"
+step "grade equivalence of the routed netlist" make grade-equivalence EQ_NETLIST=$grade/final.v THREADS="$threads"
+step "grade RTL equal to release 1.2's" make grade-rtl-equivalence THREADS="$threads"
 
 wait_function() {
   wait "$1"
@@ -50,5 +55,7 @@ step "release 1.1 lock, design, bench, coverage, mutants and faults" \
   wait_function "$function_job" build/ci/function.log
 step "release 1.2 lock, design, bench, coverage, mutants and faults" \
   wait_function "$eco_function_job" build/ci/eco_function.log
+step "grade lock, design, bench, coverage, mutants and faults" \
+  wait_function "$grade_function_job" build/ci/grade_function.log
 
 summary

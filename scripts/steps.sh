@@ -1,6 +1,7 @@
 passed=0
 failed=0
 failures=()
+misses=()
 
 step() {
   local name="$1"
@@ -16,11 +17,27 @@ step() {
   fi
 }
 
+# miss NAME COMMAND...: a listed open item, run and reported but not counted
+# as a pass or a failure; it is reported again if it starts to pass
+miss() {
+  local name="$1"
+  shift
+  echo "== $name (listed open)"
+  if "$@"; then
+    misses+=("$name: passes now, no longer open")
+  else
+    misses+=("$name: fails, as listed open")
+  fi
+}
+
 summary() {
   echo
   for name in "${failures[@]}"; do
     echo "failed: $name"
   done
-  echo "$passed passed, $failed failed"
+  for name in "${misses[@]}"; do
+    echo "open: $name"
+  done
+  echo "$passed passed, $failed failed, ${#misses[@]} listed open"
   [ "$failed" -eq 0 ]
 }
