@@ -15,6 +15,23 @@ balta_ibuf,setup_slack_ns,0.045912
 balta_ibuf,synth_cells,54327
 balta_ibuf,timed_endpoints,45406
 balta_ibuf,wire_length_um,576208
+balta_ibuf_1g2,bench_dispatch_uops_per_cycle,8
+balta_ibuf_1g2,bench_fetch_to_dispatch_cycles,6
+balta_ibuf_1g2,bench_full_read_dispatch_uops_per_cycle,8
+balta_ibuf_1g2,bench_pair_dispatch_uops_per_cycle,8
+balta_ibuf_1g2,cell_area_um2,9644.84
+balta_ibuf_1g2,core_area_um2,18885.8
+balta_ibuf_1g2,die_area_um2,20197.5
+balta_ibuf_1g2,excepted_endpoints,6736
+balta_ibuf_1g2,exceptions,14
+balta_ibuf_1g2,hold_slack_ns,0.015234
+balta_ibuf_1g2,max_delays_ns,0.833
+balta_ibuf_1g2,period_ns,0.833
+balta_ibuf_1g2,power_mw,89.8657
+balta_ibuf_1g2,setup_slack_ns,0.015358
+balta_ibuf_1g2,synth_cells,56441
+balta_ibuf_1g2,timed_endpoints,45412
+balta_ibuf_1g2,wire_length_um,582180
 balta_ibuf_eco1,bench_dispatch_uops_per_cycle,8
 balta_ibuf_eco1,bench_fetch_to_dispatch_cycles,6
 balta_ibuf_eco1,bench_full_read_dispatch_uops_per_cycle,8

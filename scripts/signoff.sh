@@ -25,7 +25,8 @@ final_drc=$grade/5_eco_drc.rpt
 [ -f "$final_drc" ] || final_drc=$grade/4_route_drc.rpt
 step "floorplan and scan targets" make grade-check-floorplan THREADS="$threads"
 step "router violations and slack" python3 scripts/route_gate.py --report $grade/final.rpt --drc "$final_drc"
-step "clock insertion and skew" make grade-clock-report CHECK_PARASITICS=$parasitics THREADS="$threads"
+step "clock insertion and skew" make grade-clock-report CHECK_PARASITICS=$parasitics \
+  CHECK_NAMED_SINKS='u_regs.full_read*' THREADS="$threads"
 step "hold on macro paths" make grade-hold-macro CHECK_PARASITICS=$parasitics THREADS="$threads"
 step "hold buffers, SLVT and utilization" make grade-cell-shares THREADS="$threads"
 step "four-state check after reset" make grade-xcheck XCHECK_NETLIST=$grade/final.v THREADS="$threads"
