@@ -18,7 +18,10 @@ release 1.1 read enables (specification, section *Read clocks*) gave PR-1
 and PR-2 (test record *Review row PR-1 on a bad design*). The review of the
 release 1.2 ECO plan (specification, section *Release 1.2*) gave five
 findings, ER-1 to ER-5, all serious. In these rows a run was seen failing
-only where the row says so.
+only where the row says so. The review of the plan for the 1.2 GHz grade
+(specification, section *The 1.2 GHz grade*) gave GR-1 to GR-5, also all
+serious. Their rows name the runs that cover each case and record no run on
+a design without the fix.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +347,87 @@ only where the row says so.
        164.7 ps at SS), a development run of the ECO script put the new flop
        at 225.2 ps and the skew at 37.8 ps, because the gate and its gated
        net add about 60 ps where the case assumed 25.
+   * - GR-1
+     - The grade has the function of release 1.2, but its closure estimate
+       took 76 ps off each class of release 1.1's worst-path table. Taken
+       from release 1.2's table, the decision of D into the X selects
+       (+58.1 ps) comes out near -18 ps rather than -10 ps, the read
+       clock-gate enables with the FULL_READ OR (+61.7 ps) come out near
+       -14 ps and were missing from the list, and flop to macro (+80.0 ps)
+       is left with about +4 ps.
+     - Serious
+     - Every class is estimated from release 1.2's table, and the four
+       classes expected to fail are listed. The loops of D and P already
+       use LVT and SLVT cells, and the skew inside the P bank costs the
+       read-pointer loop only about 9 ps, so neither a threshold swap nor
+       useful skew closes them. Logic restructuring is expected, under the
+       grade's rule for RTL changes (specification, section *The 1.2 GHz
+       grade*).
+     - The grade's worst-path table in run record *Worst paths*, section
+       *Release 1.3, the 1.2 GHz grade*, with every class at SS setup and FF
+       hold beside its release 1.2 figure. Synthesis and layout for 833 ps
+       closed every class without an RTL change: D's decision +25.5 ps, P's
+       window sizing +33.5 ps, the read clock-gate enables +50.5 ps, the P
+       read-pointer loop +29.4 ps, and the worst, F's accept, +15.4 ps.
+   * - GR-2
+     - The core is held at 339 rows of 3,821 sites (18,886 um2). Release
+       1.2's netlist starts it at 62.4%, and the floorplan check accepts up
+       to 64%, so only 0.64 x 18,886 - 11,792 = 295 um2 (about 2,100 cells)
+       remain. The die-area goal passes for any netlist in a held outline
+       and would not flag a grade that outgrows it.
+     - Serious
+     - The specification states the headroom (section *The 1.2 GHz
+       grade*). Threshold-voltage swaps, which keep the footprint in ASAP7,
+       come before upsizing, and a grade that needs more area is no longer
+       a drop-in and needs its own review.
+     - The floorplan and scan check (``make grade-check-floorplan``) on the
+       grade's placed design, with its starting utilization against the
+       bound of 64%: 63.4% from 56,477 netlist cells. A synthesis of the
+       grade with choices built as gates started at 64.6%, which the check
+       would fail, and was not taken (run record *Release 1.3*).
+   * - GR-3
+     - The core reset must last at least 36 ``core_clk`` cycles and at least
+       6 ``apb_clk`` cycles. At 833 ps the 36 cycles take 29.988 ns, 12 ps
+       short of 30 ns, so the testbench's 36-cycle reset runs would drive a
+       reset below the stated minimum.
+     - Serious
+     - The grade's minimum is derived again from the steps that the reset
+       must clear, 6 core cycles and 4 APB cycles (25.0 ns at the grade's
+       clocks). It is at least 36 ``core_clk`` cycles and at least 5
+       ``apb_clk`` cycles, which 36 core cycles at 833 ps meet. Releases
+       1.1 and 1.2 keep their rule.
+     - ``reset_core`` and ``reset_apb`` at the grade's 833 ps clock in the
+       sign-off run of ``signoff/balta_ibuf_1g2.toml``, and on the grade's
+       routed netlist from three random two-state starts (``make
+       grade-reset-runs``), all passing. In four states on the routed
+       netlist (``make grade-reset-four-state``) ``reset_apb`` passes and
+       ``reset_core`` fails on an x that synthesis lets through where both
+       arms of a choice agree, an open item (run record *Release 1.3*).
+   * - GR-4
+     - The sign-off part shared by the 1.1 GHz configurations brings in the
+       909 ps limits and constraints, the 95 mW goal and the shift-mode port
+       entry. Included files add up, so a grade configuration that included
+       it would fail the constraint check on ``fetch_*`` (0.376 ns against
+       the 0.410 ns of the 1.1 GHz limits) and would still be held to
+       95 mW.
+     - Serious
+     - The grade's configuration includes only its own limits and the part
+       that every configuration of the block shares. In shift mode every
+       port keeps the budgets of releases 1.1 and 1.2.
+     - ``signoff validate`` and the grade's sign-off run of
+       ``signoff/balta_ibuf_1g2.toml``, which includes the grade's limits
+       and ``signoff/balta_ibuf_block.toml`` but not
+       ``signoff/balta_ibuf_common.toml``.
+   * - GR-5
+     - Only the sums of release 1.1 were committed, and run record
+       *Release 1.2* gives just the start of its DEF sum. A release run that
+       is to show release 1.2 unchanged then has nothing to compare with,
+       and a check that cannot run counts as failed.
+     - Serious
+     - Release 1.2's DEF, GDS, netlist and synthesis sums are committed from
+       a clean rebuild of its commit, whose DEF sum must begin as run record
+       *Release 1.2* gives it. The release run compares releases 1.1 and 1.2
+       before it builds the grade.
+     - ``eco/release_1_2.md5``, the sums of release 1.2's DEF, GDS, netlist
+       and synthesis, checked in ``make signoff`` and ``make ci`` before the
+       grade is built.

@@ -9,6 +9,11 @@ which is tied to 0 until the scan chains are stitched. Every ``core_clk``
 input is registered at the pins. The pipeline, the credit rules and the reset
 lengths behind these ports are given in *Balta-IBUF specification*.
 
+Release 1.3, the 1.2 GHz grade, has exactly the ports and registers of
+release 1.2. Only the core clock, the port budgets and the minimum length of
+the core reset differ, and they are given in *Balta-IBUF specification*,
+section *The 1.2 GHz grade*.
+
 
 Ports
 =====
@@ -26,7 +31,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 909 ps.
+     - Core clock, 909 ps (833 ps in the 1.2 GHz grade).
    * - ``core_rst_n``
      - in
      - 1

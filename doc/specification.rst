@@ -6,7 +6,8 @@ Balta-IBUF is the instruction buffer and dispatch group former of one core.
 It holds the fetched instructions of eight hardware threads and forms one
 dispatch group of up to eight 96-bit uops per core cycle. It is one flat
 block in ASAP7, timed at 1.1 GHz at the SS corner (0.63 V, 100 C), with 36 SRAM
-macros and about 66,000 placed cells. The top module is
+macros and about 66,000 placed cells. Release 1.3 is a speed grade of the same
+block at 1.2 GHz (section *The 1.2 GHz grade*). The top module is
 ``balta_ibuf``. Its ports, data formats and registers are specified in
 *Balta-IBUF interface*.
 
@@ -483,7 +484,8 @@ The sum is 6 core cycles and 4 APB cycles, 25.5 ns at the functional
 clocks. The pair of bounds covers it at any ratio of the clock periods. When the APB
 period is at least three core periods, 6 APB cycles cover 4 APB cycles and 6
 core cycles. Otherwise 6 core cycles and 4 APB cycles are less than 18 core
-cycles. At the functional clocks the 36 core cycles (32.7 ns) govern.
+cycles. At the functional clocks the 36 core cycles (32.7 ns) govern. The
+1.2 GHz grade has a minimum of its own (section *The 1.2 GHz grade*).
 
 ``apb_rst_n`` must stay low for at least 4 ``apb_clk`` cycles. The
 synchronizer takes up to 3 edges, and at the next the APB flops reset and
@@ -513,7 +515,7 @@ Clocking
      - Period
      - Use
    * - ``core_clk``
-     - 909 ps
+     - 909 ps, 833 ps in the 1.2 GHz grade
      - All core registers and the 72 macro clock pins. Enters at the middle
        of the south edge.
    * - ``apb_clk``
@@ -540,9 +542,9 @@ data into ``core_clk``, and the acknowledge, the held read data and error and
 the core's internal reset into ``apb_clk``. The request, the acknowledge and
 the core reset pass two-flop synchronizers. The held words are read only
 after their qualifying handshake signal, so each path between the clocks is
-bounded by a maximum delay of one ``core_clk`` period (909 ps) and has no hold
-check. The reset pins have the same bound to their synchronizers' first
-stages. No multicycle path is used.
+bounded by a maximum delay of one ``core_clk`` period (909 ps, or 833 ps in
+the 1.2 GHz grade) and has no hold check. The reset pins have the same bound
+to their synchronizers' first stages. No multicycle path is used.
 
 
 Test
@@ -1092,3 +1094,171 @@ layout against that of release 1.1 and accepts at most 200 added cells
 (refill included), removed cells that are fill only, and no moved cell.
 The review of the ECO plan is recorded in *Balta-IBUF design review* (rows
 ER-1 to ER-5).
+
+
+The 1.2 GHz grade
+=================
+
+Release 1.3 is a speed grade of release 1.2 for the core's faster bin, which
+runs ``core_clk`` at 1.2 GHz at SS. Its function is that of release 1.2, the
+RTL of release 1.1 with the patch of release 1.2 applied, CONTROL and
+FULL_READ included. The outline, the pins and their order, the M9 supply pins
+and the entry of ``core_clk`` are those of release 1.2, so the grade replaces
+release 1.2 without a change to the core's floorplan or power grid. The block
+is synthesized, placed and routed again for the faster clock. Releases 1.1
+and 1.2 keep the rules of the sections above and rebuild unchanged from the
+same sources.
+
+Clocks and port budgets
+-----------------------
+
+``core_clk`` has a period of 833 ps at SS. ``apb_clk`` (5 ns) and the shift
+clocks (10 ns) are those of release 1.2. A register-to-register path has
+833 - 27 = 806 ps after setup uncertainty, and about 806 / 1.05 = 768 ps of
+path delay under the 5% late derate.
+
+Each budget of a ``core_clk`` port is that of releases 1.1 and 1.2 scaled by
+833 / 909 and rounded to the picosecond, so it keeps its share of the period.
+The blocks on the other side of these ports move to the faster clock with
+this block, and the core's timing splits each crossing in the same
+proportion at both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port budget, functional mode
+     - Releases 1.1 and 1.2
+     - 1.2 GHz grade
+     - Share of the period
+   * - fetch inputs
+     - 410 ps
+     - 376 ps
+     - 45.1%
+   * - ``fetch_ready``
+     - 365 ps
+     - 335 ps
+     - 40.2%
+   * - credit and flush inputs
+     - 500 ps
+     - 458 ps
+     - 55.0%
+   * - dispatch outputs
+     - 365 ps
+     - 335 ps
+     - 40.2%
+   * - APB inputs and outputs
+     - 2.0 ns
+     - 2.0 ns
+     - 40% of ``apb_clk``
+
+The scan ports of the ``core_clk`` chains and ``scan_en`` take the fetch
+port's budgets in functional mode (376 ps in, 335 ps out). In shift mode
+every port keeps the budgets of releases 1.1 and 1.2 against the 10 ns
+clock, and the scan ports keep their 3 ns budgets. The maximum-delay
+bounds of the APB crossing, in both directions, and of the reset pins to
+their synchronizers' first stages are one core period, 833 ps, in both
+modes, still without a hold check.
+
+Power
+-----
+
+The sign-off power run of ``workload`` with FULL_READ at 0 must stay at or
+below 100 mW, where releases 1.1 and 1.2 are held to 95 mW. The grade's bound
+scales the dynamic part of the 95 mW with the clock. Sign-off adds a fixed
+1.2 mW to each of the 36 macros, 43.2 mW in all, which does not scale::
+
+   (95 - 43.2) x 1.2 / 1.1 + 43.2 = 99.7 mW
+
+This is rounded to 100 mW. Release 1.2 draws 87.6 mW in the same run, which
+scales the same way to 91.6 mW and leaves about 8 mW for the faster cells
+that the grade needs. These figures rest on the typical-only SRAM model and
+are estimates.
+
+Core reset
+----------
+
+The rule of section *Resets*, subsection *Minimum lengths*, does not fit the
+grade. At 833 ps, 36 ``core_clk`` cycles take 29.988 ns, 12 ps less than the
+30 ns of 6 ``apb_clk`` cycles. The grade's minimum is derived again from the
+steps of that subsection, which need 6 core cycles and 4 APB cycles::
+
+   6 x 0.833 + 4 x 5 = 25.0 ns
+
+In the grade, ``core_rst_n`` must stay low for at least 36 ``core_clk``
+cycles and at least 5 ``apb_clk`` cycles. The pair covers the steps at any
+ratio of the clock periods. When the APB period is at least six core
+periods, 5 APB cycles cover 4 APB cycles and 6 core cycles. Otherwise
+6 core cycles and 4 APB cycles are less than 30 core cycles. At the grade's
+clocks the 36 core cycles (29.99 ns) govern over the 5 APB cycles (25.0 ns)
+and last 4.99 ns longer than the steps. The testbench's core reset of 36
+cycles is therefore the grade's minimum length.
+
+The minimum of ``apb_rst_n`` (4 ``apb_clk`` cycles) and the release times
+of section *Resets* are counted in cycles and hold unchanged. The core drops
+its acknowledge within 4 core edges (3.3 ns), well inside the two APB edges
+(10 ns) for which the APB side stays in reset after the pin rises.
+
+Every testbench run of the grade uses the 833 ps core clock. The sign-off
+command passes it to the testbench as ``+period_ns`` from the grade's design
+description (``grade/design.json``), and the four-state and reset runs on
+the grade's routed netlist use the same period.
+
+Layout and closure
+------------------
+
+The grade starts from the floorplan of releases 1.0 to 1.2, a core of 339
+rows of 3,821 sites (18,886 um2). The macro band, the pins, the power grid
+and the keep-outs stay, and a macro moves inside the outline only for a
+reason that a path report gives. Release 1.2's synthesized cells with the
+scan flops swapped in, and the macros, take 11,792 um2, 62.4% of the core at
+the start. The floorplan check accepts at most 64%, which leaves
+0.64 x 18,886 - 11,792 = 295 um2, about 2,100 cells. ASAP7's R, L and SL cells
+of one function share a footprint, so threshold-voltage swaps come before
+upsizing. A grade that needs more area is not a drop-in for release 1.2 and
+needs its own review.
+
+The following stay as in releases 1.1 and 1.2:
+
+- setup uncertainty 27 ps and hold uncertainty 8 ps
+- derates of 5% on cells and nets and 10% on the macros
+- insertion delay at most 380 ps per sink class, and skew at most 60 ps
+- hold slack at least 10 ps inside the block at SS and FF
+- hold buffers under 7% of cell area, and SLVT cells at most 35% of the cells
+- static IR drop at most 2.5% per rail
+- the outline, the pins, their layers and order, the M9 supply pins and the
+  routing layers (signals on M2 to M7, the clock on M4 to M7)
+
+At 833 ps every path class of release 1.2's worst-path table loses about
+76 ps of slack. Four classes are then expected to fail by 10 to 20 ps
+(estimates): the decision of D into the X selects, the window sizing of P,
+the read clock-gate enables with the FULL_READ OR, and the read-pointer loop
+of P. The grade is closed first by synthesis for 833 ps, threshold-voltage
+choice within the SLVT bound, placement, clock latency within the skew
+limit and repair. The loops of D and P already use
+LVT and SLVT cells, so logic restructuring is expected as well. An RTL
+change must keep every register and its cycle behaviour. It is applied as
+one more patch after that of release 1.2 and must be proven equal to
+release 1.2's patched RTL by the equivalence checker, with registers matched
+by name. Moving a register between stages changes the architecture and is
+not part of the grade.
+
+Sign-off
+--------
+
+The grade has its own constraints, flow settings, build folder and sign-off
+configuration (``signoff/balta_ibuf_1g2.toml``). That configuration
+includes the grade's limits (``signoff/balta_ibuf_1g2.limits.toml``) and the
+part that every configuration of the block shares
+(``signoff/balta_ibuf_block.toml``). It does not include the part of the
+1.1 GHz configurations (``signoff/balta_ibuf_common.toml``), because
+included files add up and cannot override each other. Every project check
+of section *Verification* must also pass on the grade's layout.
+
+Before the grade is built, the release run rebuilds releases 1.1 and 1.2 and
+compares their DEF, GDS and netlists, and the synthesis of release 1.2,
+with the sums of their release runs (``eco/release_1_1.md5`` and
+``eco/release_1_2.md5``). Release 1.2's sums come from a clean rebuild of
+its commit, whose DEF sum begins as run record *Release 1.2* gives it. The
+review of the grade's plan is recorded in *Balta-IBUF design review* (rows
+GR-1 to GR-5).

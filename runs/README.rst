@@ -154,3 +154,30 @@ used RTL that was not yet committed, and are kept for what they decided.
      - 0
      - 9,292
      - *Release 1.2*
+   * - 1.2 GHz grade, the flow at 833 ps, first sign-off run
+     - sign-off
+     - +15.4
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 9,645
+     - *Release 1.3* (failed only ``record``, which had no row yet)
+   * - 1.2 GHz grade, synthesis with choices built as gates
+     - placement
+     - +9.7
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 7,989 at the start (64.6%, over the bound)
+     - *Release 1.3*
+   * - 1.2 GHz grade, ``signoff run --record``
+     - sign-off
+     - +15.4
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 9,645
+     - *Release 1.3*

@@ -417,3 +417,157 @@ of the block, +13.8 ps on the scan link from ``u_credit.difference[192]`` to
 are unchanged in the DEF, and its figure moved with the extraction of
 rerouted neighbours (run record *Release 1.2*). The other classes moved by
 at most 7.8 ps, in the D decision class at SS.
+
+
+Release 1.3, the 1.2 GHz grade
+==============================
+
+The grade's layout was timed the same way at 833 ps, with
+``constraints/func_1g2.sdc`` and ``constraints/shift_1g2.sdc``, on the
+development build of commit e264cc2 (DEF md5 d46860d9...) and the
+parasitics of the grade's first sign-off run
+(``build/signoff/balta_ibuf_1g2``). The sessions ran with
+``GRADE_SETTINGS=flow/settings_1g2.tcl`` in the environment, which selects
+the grade's constraints. The last two columns are release 1.2's, from the
+table above, at 909 ps. Trimmed paths are in *Worst path excerpts* of
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Setup, SS
+     - Hold, FF
+     - 1.2 setup
+     - 1.2 hold
+   * - P read-pointer loop
+     - +29.4
+     - +22.7
+     - +65.5
+     - +25.9
+   * - P window sizing (row masks into P)
+     - +33.5
+     - +73.5
+     - +60.2
+     - +89.9
+   * - D credit loop
+     - +48.8
+     - +38.1
+     - +77.9
+     - +38.4
+   * - D decision into the X selects
+     - +25.5
+     - +23.1
+     - +58.1
+     - +20.3
+   * - Macro read data into the rotators
+     - +109.5
+     - +206.4
+     - +169.9
+     - +196.1
+   * - C compaction
+     - +46.9
+     - +24.8
+     - +82.4
+     - +32.4
+   * - X packing and PC add
+     - +54.9
+     - +35.1
+     - +88.9
+     - +33.7
+   * - F accept and free rows
+     - +15.4
+     - +27.5
+     - +45.6
+     - +27.8
+   * - Fetch in
+     - +68.4
+     - +22.8
+     - +45.6
+     - +26.3
+   * - ``fetch_ready`` out
+     - +235.2
+     - +72.2
+     - +295.2
+     - +74.3
+   * - Credit and flush in
+     - +121.5
+     - +23.2
+     - +146.3
+     - +24.2
+   * - Dispatch out
+     - +154.8
+     - +53.1
+     - +186.6
+     - +49.4
+   * - APB in
+     - +1,888.5
+     - +21.8
+     - +2,364.2
+     - +29.7
+   * - APB out
+     - +2,645.6
+     - +63.7
+     - +2,643.6
+     - +74.0
+   * - APB to core crossing
+     - +106.8
+     - no check
+     - +134.1
+     - no check
+   * - Core to APB crossing
+     - +472.8
+     - no check
+     - +650.1
+     - no check
+   * - Flop to macro
+     - +52.1
+     - +16.8
+     - +80.0
+     - +17.9
+   * - Macro to flop
+     - +109.5
+     - +178.1
+     - +169.9
+     - +177.1
+   * - Read clock-gate enables
+     - +50.5
+     - +117.5
+     - +61.7
+     - +130.2
+   * - FULL_READ fan-out
+     - +162.7
+     - +41.0
+     - +235.3
+     - +28.9
+   * - Shift mode, any path
+     - +106.8
+     - +15.2
+     - +134.1
+     - +13.8
+   * - Shift mode, scan inputs
+     - +6,699.5
+     - +15.2
+     - +6,706.9
+     - +13.8
+   * - Shift mode, link into FULL_READ
+     - +9,802.5
+     - +26.0
+     - +9,803.3
+     - +24.5
+   * - Shift mode, link out of FULL_READ
+     - +9,749.7
+     - +41.0
+     - +9,786.6
+     - +28.9
+
+Every class meets 833 ps without a change to the RTL. The four classes that
+the plan expected to fail by 10 to 20 ps (D's decision, P's window sizing,
+the read clock-gate enables and the P read-pointer loop) hold +25.5, +33.5,
++50.5 and +29.4 ps. Synthesis for 833 ps built them again for the
+shorter period and took SLVT cells where the paths needed them (5.5% of cells after
+synthesis against 2.3% for release 1.2, 23.6% after layout against 13.8%).
+The worst setup class is now F's accept and free-row update, +15.4 ps, from
+``u_regs.credit_load`` through 32 levels. The worst hold at FF is +15.2 ps on
+a scan link inside the group 1 rotator, and flop to macro holds +16.8 ps.
