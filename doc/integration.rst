@@ -7,11 +7,91 @@ an outline of 210.72 um by 95.85 um with 36 register file macros along its
 north edge, the fetch, credit and dispatch ports on its south edge facing the
 decode and rename block, and an APB slave for its settings. It runs at
 1.1 GHz at the SS corner on ``core_clk`` and at 200 MHz on ``apb_clk``.
-Release 1.2 is commit 9b9baac. Every figure in these notes comes from its
-release run, in which ``make signoff`` rebuilt the block from a clean
-checkout and an empty build folder (run record *Release 1.2*), unless a
-section names another run. Release 1.1 is commit 4bb07d6 and release 1.0 is
-commit 10d2212 (run records *Release 1.1* and *Release 1.0*).
+Release 1.3 is the block's 1.2 GHz grade for the core's faster bin, and its
+notes are in the next section. Release 1.2 is commit 9b9baac. Every other
+figure in these notes comes from its release run, in which ``make signoff``
+rebuilt the block from a clean checkout and an empty build folder (run
+record *Release 1.2*), unless a section names another run. Release 1.1 is
+commit 4bb07d6 and release 1.0 is commit 10d2212 (run records *Release 1.1*
+and *Release 1.0*).
+
+Release 1.3, the 1.2 GHz grade
+==============================
+
+The grade is a drop-in for release 1.2 in the core's floorplan. Its outline,
+its pins with their shapes, layers and order, the M9 supply pins and the
+entry of ``core_clk`` are release 1.2's, and ``make check-lef-pins`` finds
+its LEF abstract equal to release 1.2's in size and in all 1,432 pins and
+1,506 shapes. Its ports and registers, the APB map with CONTROL and
+FULL_READ, and the scan chains' ends are release 1.2's (*Balta-IBUF
+interface*). The block was synthesized, placed and routed again, so its
+netlist, its cells' places and its scan chains' order inside differ. The
+figures of this section come from the grade's release run (run record
+*Release 1.3*), but for those with FULL_READ at 1 and those fed at bumps,
+which the sign-off power and ``ir`` checks gave on the same layout, and the
+views are written from the grade's layout into
+``build/g12/views`` (``make grade-views``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``core_clk`` at SS
+     - 909 ps
+     - 833 ps
+   * - ``fetch_*`` inputs, outside delay in func
+     - 410 ps
+     - 376 ps
+   * - ``fetch_ready`` and ``dispatch_*``, outside delay in func
+     - 365 ps
+     - 335 ps
+   * - ``credit_*`` and ``flush_*``, outside delay in func
+     - 500 ps
+     - 458 ps
+   * - core-clock scan ports and ``scan_en`` in func
+     - 410 ps in, 365 ps out
+     - 376 ps in, 335 ps out
+   * - reset pins and APB crossing, bound in both modes
+     - 909 ps
+     - 833 ps
+   * - APB ports, shift mode, uncertainty, derates
+     - as in section Port budgets
+     - the same
+   * - core reset, minimum length
+     - 36 ``core_clk`` and 6 ``apb_clk`` cycles
+     - 36 ``core_clk`` and 5 ``apb_clk`` cycles
+   * - mean ``core_clk`` arrival at the registers, SS, TT, FF
+     - 223.4, 165.1, 132.3 ps
+     - 217.1, 159.0, 126.5 ps
+   * - mean ``apb_clk`` arrival at the registers, SS, TT, FF
+     - 105.7, 75.8, 59.1 ps
+     - 109.9, 79.8, 63.3 ps
+   * - insertion delay, latest sink, SS and FF
+     - 262.0 ps, 159.1 ps
+     - 261.3 ps, 159.0 ps
+   * - skew over flops and macro clock pins, SS and FF
+     - 31.9 ps, 27.7 ps
+     - 34.9 ps, 31.2 ps
+   * - power, ``workload``, FULL_READ at 0 and at 1 (estimates)
+     - 87.6 mW, 119.9 mW
+     - 89.9 mW, 123.3 mW
+   * - worst hold inside the block, FF and SS
+     - +13.8 ps, +37.1 ps
+     - +15.2 ps, +34.6 ps
+
+The timing models of the grade (``balta_ibuf_func_ss.lib`` and the rest,
+in ``build/g12/views``) are written from ``constraints/func_1g2.sdc`` and
+``constraints/shift_1g2.sdc``, one session for each mode and corner, as in
+section Views, and the view check times them against the grade's block at
+833 ps. Every port group agreed with the block within 1.7 ps at SS, TT and FF in the functional mode and at SS and FF in shift mode, for setup and, at FF, for hold, and no single port differed by more than 1.9 ps. The three points about the models in section Views hold for
+the grade as well.
+
+The grade draws more than release 1.2 because it runs faster and holds more
+SLVT cells (23.6% of cells against 13.8%). Fed at bumps of 16 um on a 50 um
+grid per net (``make ir-bumps``), VSS drops 2.78% and VDD 1.49% with FULL_READ at 0, so the parent must feed the M9 straps along their length, as for release 1.1 (2.74%). Release 1.2 with FULL_READ at 1 drops 3.95% on VSS when fed at the bumps. Fed over the M9 pins, the grade drops 0.70% on VSS with FULL_READ at 0 and 1.03% with FULL_READ at 1 (estimates on the typical-only macro model).
 
 Changes in release 1.2
 ======================
@@ -63,9 +143,11 @@ Views
 
 ``make views`` writes the views from the final routed database into
 ``build/views``, and ``make check-views`` checks them against the layout.
-Both run inside ``make signoff`` on release 1.2's layout (``VIEW_SOURCE_DIR``
-set to ``build/eco/pnr``), so the views of a release come from the same
-layout that the sign-off command passed. Nothing in ``build/`` is committed,
+Release 1.2's views come from its layout (``VIEW_SOURCE_DIR`` set to
+``build/eco/pnr``) in ``make signoff-release-1-2``, and the grade's from its
+own in ``make signoff`` (``make grade-views grade-check-views``, into
+``build/g12/views``), so the views of a release come from the same layout
+that the sign-off command passed. Nothing in ``build/`` is committed,
 and every view is rebuilt from the commit.
 
 .. list-table::
@@ -139,11 +221,19 @@ Rebuilding
 
 From a checkout with the tools that *Tools* names installed::
 
-   make gds THREADS=8          # release 1.1: synthesis, layout and GDS, about 6 minutes
-   make eco-gds eco-synth THREADS=8    # release 1.2's change and the patched RTL's synthesis, about 2 minutes
-   make views check-views VIEW_SOURCE_DIR=build/eco/pnr THREADS=8
-   make signoff                # everything above and both sign-offs, about 80 minutes
-   make ir-bumps THREADS=8     # drop with the supplies fed at bumps, about 12 minutes
+   make gds THREADS=8                  # release 1.1: synthesis, layout and GDS
+   make eco-gds eco-synth THREADS=8    # release 1.2's change and the patched RTL's synthesis
+   make views check-views VIEW_SOURCE_DIR=build/eco/pnr THREADS=8    # release 1.2's views
+   make grade-gds THREADS=8            # release 1.3, the 1.2 GHz grade, in build/g12
+   make grade-views grade-check-views THREADS=8                      # the grade's views
+   make signoff                        # releases 1.1 and 1.2 against their sums, the grade signed off
+   make signoff-release-1-2            # release 1.2's own release run
+   make ir-bumps THREADS=8             # drop with the supplies fed at bumps
+
+``make ir-bumps`` takes ``IR_BUMPS_DEF``, ``IR_BUMPS_CONFIG`` and
+``IR_BUMPS_FLAGS`` for another layout, configuration or power run, for
+example ``IR_BUMPS_DEF=build/g12/pnr/final.def
+IR_BUMPS_CONFIG=signoff/balta_ibuf_1g2.toml``.
 
 Release 1.0 rebuilds the same way from a checkout of commit 10d2212.
 
@@ -335,7 +425,8 @@ Resets
    * - ``core_rst_n``
      - ``core_clk``
      - 3 flops
-     - 36 ``core_clk`` cycles and 6 ``apb_clk`` cycles
+     - 36 ``core_clk`` cycles and 6 ``apb_clk`` cycles (5 ``apb_clk`` cycles in
+       the 1.2 GHz grade)
    * - ``apb_rst_n``
      - ``apb_clk``
      - 2 flops
