@@ -40,7 +40,12 @@ grade's DEF, GDS, netlist and synthesis have the sums of
 
 ``.ci/run`` on a fresh clone of commit d4f5089, which holds the same
 ``scripts/ci.sh`` and flow, with an empty ``HOME`` and ``CI=true``, passed 21
-of 21 steps of ``make ci`` in 39 minutes.
+of 21 steps of ``make ci`` in 39 minutes. ``make signoff-release-1-2`` on a
+fresh clone of commit 3a33195 repeated release 1.2's release run with the
+configurations now built on the shared part: SIGNOFF PASS under
+``--release`` for ``signoff/balta_ibuf.toml`` (30 checks) and
+``signoff/balta_ibuf_eco1.toml`` (31 checks), and 17 of 17 own steps, in
+89 minutes.
 
 Sums of releases 1.1 and 1.2
 ============================
