@@ -6,13 +6,16 @@ PICTURE_TOOL := openroad
 
 # a speed grade's own settings, which flow/settings.tcl reads over its own
 GRADE_SETTINGS ?=
-FLOW_SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
+GRADE_BASE_SETTINGS ?=
+FLOW_SETTINGS := flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_BASE_SETTINGS)
+# the spare-cell script of a base with spares
+SPARE_SCRIPT ?=
 
 PNR_ENV := TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RESULTS_DIR=$(PNR_DIR) \
   NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(PNR_SDC) SCAN=$(SCAN)$(if $(GRADE_SETTINGS), GRADE_SETTINGS=$(GRADE_SETTINGS))
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/south_pins.txt $(wildcard flow/scan_swap.tcl) tools/pnr.mk
+  flow/south_pins.txt $(wildcard flow/scan_swap.tcl) $(SPARE_SCRIPT) tools/pnr.mk
 PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(FLOW_SETTINGS) flow/place.tcl flow/design_checks.tcl $(PNR_SDC) \
   $(wildcard flow/scan_stitch.tcl) tools/pnr.mk
 
