@@ -16,6 +16,7 @@ include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/spare.mk
 
 ci:
 	bash scripts/ci.sh

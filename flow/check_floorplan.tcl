@@ -66,19 +66,29 @@ close $netlist
 if {$modules != 1} {
   error "the netlist holds $modules modules, not one flat module"
 }
+# Spare cells stand in the layout only, so their area joins the netlist's.
 set design_cells 0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
-    incr design_cells
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} {
+    continue
+  }
+  incr design_cells
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-if {$stage eq "floorplan" && $design_cells != $netlist_cells} {
-  error "the netlist has $netlist_cells cells and the layout $design_cells, so one of them was misread"
+if {$stage eq "floorplan" && $design_cells != $netlist_cells + $spare_cells} {
+  error "the netlist has $netlist_cells cells and $spare_cells spares, and the layout $design_cells, so one of them was misread"
 }
-set utilization [expr {100.0 * $netlist_area / [$core area]}]
+set utilization [expr {100.0 * ($netlist_area + $spare_area) / [$core area]}]
 result utilization [expr {$CORE_UTILIZATION == 62 && abs($utilization - 62.0) <= 2.0}] \
-  [format "%.1f%% of a %.1f um2 core from %d netlist cells (setting %s, target 62 +- 2)" \
-    $utilization [expr {[$core area] / double($dbu) / $dbu}] $netlist_cells $CORE_UTILIZATION]
+  [format "%.1f%% of a %.1f um2 core from %d netlist cells and %d spare cells of %.1f um2 (setting %s, target 62 +- 2)" \
+    $utilization [expr {[$core area] / double($dbu) / $dbu}] $netlist_cells $spare_cells \
+    [expr {$spare_area / $dbu / $dbu}] $CORE_UTILIZATION]
 
 # macros
 set lanes [dict create]

@@ -303,6 +303,11 @@ source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] pdn.tcl]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# spare cells
+if {[info exists SPARE_TCL] && $SPARE_TCL ne ""} {
+  source $SPARE_TCL
+}
+
 # scan flops
 # The swap comes after the outline, which is sized on the netlist as
 # synthesized.

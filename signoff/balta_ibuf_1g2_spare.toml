@@ -1,0 +1,17 @@
+# release 1.4, the production base of the 1.2 GHz grade: release 1.3's
+# sources, constraints, outline and pins, laid out with spare cells. It
+# includes the grade's limits under its own name, the block's shared part and
+# the grade's part.
+include = [
+  "signoff/balta_ibuf_1g2_spare.limits.toml",
+  "signoff/balta_ibuf_block.toml",
+  "signoff/balta_ibuf_1g2_grade.toml",
+]
+name = "balta_ibuf_1g2_spare"
+design = "grade/design.json"
+patience = 3
+
+[files]
+synth = "build/g12s/synth/balta_ibuf.v"
+def = "build/g12s/pnr/final.def"
+gds = "build/g12s/pnr/final.gds"
