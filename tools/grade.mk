@@ -103,15 +103,25 @@ grade-rtl-equivalence-variant: $(ECO_SRC)/applied $(GRADE_VARIANT_SRC)/applied
 GRADE_RESET_TESTS := reset_core reset_apb
 GRADE_RESET_SEEDS := 1 2 3
 
+# reset_runs MAKE DIR and reset_four_state MAKE DIR: the runs on the routed
+# netlist of the layout that the make builds in DIR
+define reset_runs
+	for seed in $(GRADE_RESET_SEEDS); do \
+	  $(1) xcheck XCHECK_NETLIST=$(2)/pnr/final.v XCHECK_TESTS="$(GRADE_RESET_TESTS)" \
+	    XCHECK_NETLIST_OPTIONS="--two-state=random:$$seed --two-state-module $(TOP)" \
+	    CHECKS_DIR=$(2)/checks/reset_seed_$$seed || exit 1; \
+	done
+endef
+
+define reset_four_state
+	$(1) xcheck XCHECK_NETLIST=$(2)/pnr/final.v XCHECK_TESTS="$(GRADE_RESET_TESTS)" \
+	  CHECKS_DIR=$(2)/checks/reset_four_state
+endef
+
 .PHONY: grade-reset-runs grade-reset-four-state
 
 grade-reset-runs: $(GRADE_SRC)/applied
-	for seed in $(GRADE_RESET_SEEDS); do \
-	  $(GRADE_MAKE) xcheck XCHECK_NETLIST=$(GRADE_DIR)/pnr/final.v XCHECK_TESTS="$(GRADE_RESET_TESTS)" \
-	    XCHECK_NETLIST_OPTIONS="--two-state=random:$$seed --two-state-module $(TOP)" \
-	    CHECKS_DIR=$(GRADE_DIR)/checks/reset_seed_$$seed || exit 1; \
-	done
+	$(call reset_runs,$(GRADE_MAKE),$(GRADE_DIR))
 
 grade-reset-four-state: $(GRADE_SRC)/applied
-	$(GRADE_MAKE) xcheck XCHECK_NETLIST=$(GRADE_DIR)/pnr/final.v XCHECK_TESTS="$(GRADE_RESET_TESTS)" \
-	  CHECKS_DIR=$(GRADE_DIR)/checks/reset_four_state
+	$(call reset_four_state,$(GRADE_MAKE),$(GRADE_DIR))
