@@ -5,7 +5,7 @@ THREADS ?= 4
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: all ci signoff signoff-release-1-2 clean ir-bumps check-lef-pins
+.PHONY: all ci signoff signoff-release-1-2 signoff-release-1-3 clean ir-bumps check-lef-pins
 
 all: gds
 
@@ -27,6 +27,11 @@ signoff:
 # release 1.2's release run: release 1.1 rebuilt, the change, both signed off
 signoff-release-1-2:
 	bash scripts/signoff_1_2.sh
+
+# release 1.3's release run: releases 1.1 and 1.2 against their sums, the
+# grade built and signed off, its own checks and views
+signoff-release-1-3:
+	bash scripts/signoff_1_3.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr
@@ -52,3 +57,47 @@ LEF_REFERENCE ?= $(BUILD)/views/$(TOP).lef
 LEF_CANDIDATE ?= $(GRADE_DIR)/views/$(TOP).lef
 check-lef-pins:
 	python3 scripts/compare_lef_pins.py --reference $(LEF_REFERENCE) --candidate $(LEF_CANDIDATE) --macro $(TOP)
+
+# spare cells of release 1.4's layout
+SPARE_LAYOUT ?= $(BUILD)/g12s/pnr
+SPARE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
+SPARE_CASES_DIR ?= $(BUILD)/g12s/spare_cases
+SPARE_LIST := doc/spare_list.csv
+CHANGE_SITES := eco/release_1_2_change_sites.csv
+
+.PHONY: check-spares check-spares-variants spare-list check-spare-list replay-change change-sites
+
+check-spares:
+	python3 scripts/spare_check.py --def $(SPARE_LAYOUT)/final.def --netlist $(SPARE_LAYOUT)/final.v --lef $(SPARE_LEFS)
+
+# spare_variant NAME FAULT: the check on a copy of the layout that the case
+# script NAME writes, which must fail and name FAULT
+define spare_variant
+	python3 tests/cases/$(1).py --def $(SPARE_LAYOUT)/final.def --netlist $(SPARE_LAYOUT)/final.v \
+	  --output $(SPARE_CASES_DIR)/$(1)
+	! python3 scripts/spare_check.py --def $(SPARE_CASES_DIR)/$(1)/final.def --netlist $(SPARE_CASES_DIR)/$(1)/final.v \
+	  --lef $(SPARE_LEFS) > $(SPARE_CASES_DIR)/$(1).log 2>&1
+	grep -F '$(2)' $(SPARE_CASES_DIR)/$(1).log
+endef
+
+check-spares-variants:
+	$(call spare_variant,spare_cluster_removed,FAIL s13: none of the cluster's 15 cells is in the DEF)
+	$(call spare_variant,spare_input_on_signal,FAIL s13: spare_s13_nand2_0 A is on net)
+
+# the committed spare list must be the one that the layout gives
+spare-list:
+	python3 scripts/spare_list.py --def $(SPARE_LAYOUT)/final.def --netlist $(SPARE_LAYOUT)/final.v \
+	  --lef $(SPARE_LEFS) --output $(SPARE_LIST)
+
+check-spare-list:
+	@mkdir -p $(SPARE_CASES_DIR)
+	python3 scripts/spare_list.py --def $(SPARE_LAYOUT)/final.def --netlist $(SPARE_LAYOUT)/final.v \
+	  --lef $(SPARE_LEFS) --output $(SPARE_CASES_DIR)/spare_list.csv
+	diff $(SPARE_LIST) $(SPARE_CASES_DIR)/spare_list.csv
+
+# release 1.2's 36 ORs and ANDs against the spare list
+change-sites:
+	python3 scripts/change_sites.py --def $(BUILD)/eco/pnr/final.def --lef $(SPARE_LEFS) --output $(CHANGE_SITES)
+
+replay-change:
+	python3 scripts/spare_replay.py --sites $(CHANGE_SITES) --spares $(SPARE_LIST)

@@ -16,6 +16,9 @@ foreach lib $LIB_SLOW {
 read_sdc $::env(SDC_FILE)
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
+if {[info exists AREA_PER_PERIOD]} {
+  set_opt_config -area_per_period $AREA_PER_PERIOD
+}
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # clock tree

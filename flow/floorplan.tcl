@@ -303,11 +303,6 @@ source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] pdn.tcl]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
-# spare cells
-if {[info exists SPARE_TCL] && $SPARE_TCL ne ""} {
-  source $SPARE_TCL
-}
-
 # scan flops
 # The swap comes after the outline, which is sized on the netlist as
 # synthesized.
@@ -319,6 +314,13 @@ if {$::env(SCAN)} {
   global_connect
 } else {
   puts "WARNING: scan flops not swapped (SCAN=0)"
+}
+
+# spare cells
+# They follow the swap, so that their placement of the tightest classes
+# starts from the netlist that the placement stage reads.
+if {[info exists SPARE_TCL] && $SPARE_TCL ne ""} {
+  source $SPARE_TCL
 }
 
 set results $::env(RESULTS_DIR)

@@ -9,6 +9,9 @@ foreach lib $LIB_SLOW {
 read_sdc $::env(SDC_FILE)
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
+if {[info exists AREA_PER_PERIOD]} {
+  set_opt_config -area_per_period $AREA_PER_PERIOD
+}
 
 # first placement, for the chains
 global_placement -timing_driven -density $PLACE_DENSITY

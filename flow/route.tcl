@@ -11,6 +11,9 @@ foreach lib $LIB_SLOW {
 }
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
+if {[info exists AREA_PER_PERIOD]} {
+  set_opt_config -area_per_period $AREA_PER_PERIOD
+}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

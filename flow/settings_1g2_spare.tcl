@@ -14,3 +14,10 @@ set SPARE_CLASS_REGISTERS {
   {^u_credit\.counter\\?\[}
   {\.u_pointers\.read_(row|hot|slot)\\?\[}
 }
+
+# repair
+# With the clusters beside the tightest classes, setup repair on the routed
+# base stopped 5.6 ps short with 29% of the core free, judging further sizing
+# not worth its area at the default price. Every repair stage here values
+# 1% of the period at 10% of cell area.
+set AREA_PER_PERIOD 10

@@ -74,39 +74,6 @@ foreach gap $row_store_channels index {0 1} {
   lappend places r$index gate {} [expr {($west + $east) / 2}] [expr {($bottom + $core_y1) / 2}]
 }
 
-# tightest classes
-# Their clusters stand at the mean place of each class's end registers in a
-# first placement of this netlist, timed as the placement stage times its
-# own, which is then taken back.
-read_sdc $::env(SDC_FILE)
-source $SET_RC_TCL
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $PLACE_DENSITY
-set index 0
-foreach pattern $SPARE_CLASS_REGISTERS {
-  set count 0
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-      set box [$inst getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "spares: no register matches $pattern"
-  }
-  lappend places t$index gate {} [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  incr index
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setLocation 0 0
-    $inst setPlacementStatus NONE
-  }
-}
-
 # free sites
 # Each row keeps a sorted list of the spans that placed cells, macros and
 # their halos take.
@@ -173,11 +140,12 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set untouched {}
 set spare_count 0
 set spare_area 0.0
-foreach {cluster kind clock x y} $places {
+proc place_cluster {cluster kind clock x y} {
+  set block $::block
   set cells {}
-  foreach entry [expr {$kind eq "full" ? $full_cluster : $gate_cluster}] {
+  foreach entry [expr {$kind eq "full" ? $::full_cluster : $::gate_cluster}] {
     lassign $entry master_name name count
-    set master [$db findMaster $master_name]
+    set master [$::db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spares: no master $master_name"
     }
@@ -195,11 +163,11 @@ foreach {cluster kind clock x y} $places {
     $inst setOrient [lindex $row 4]
     $inst setLocation $at [lindex $row 2]
     $inst setPlacementStatus FIRM
-    dict lappend taken $row [list $at [expr {$at + [$master getWidth]}]]
+    dict lappend ::taken $row [list $at [expr {$at + [$master getWidth]}]]
     set sum_x [expr {$sum_x + $at + [$master getWidth] / 2.0}]
     set sum_y [expr {$sum_y + ([lindex $row 2] + [lindex $row 3]) / 2.0}]
-    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    incr spare_count
+    set ::spare_area [expr {$::spare_area + double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+    incr ::spare_count
 
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -212,26 +180,77 @@ foreach {cluster kind clock x y} $places {
         switch -- $pin {
           D { $iterm connect $low }
           CLK { $iterm connect [[$block findBTerm $clock] getNet] }
-          SE { $iterm connect $scan_enable }
+          SE { $iterm connect $::scan_enable }
         }
       } elseif {[$mterm getIoType] eq "INPUT"} {
         $iterm connect $low
       }
     }
     if {![$master isSequential]} {
-      lappend untouched $inst
+      lappend ::untouched $inst
     }
   }
-  lappend untouched $low
-  set offset [expr {(abs($sum_x / [llength $cells] - $x) + abs($sum_y / [llength $cells] - $y)) / $dbu}]
+  lappend ::untouched $low
+  set offset [expr {(abs($sum_x / [llength $cells] - $x) + abs($sum_y / [llength $cells] - $y)) / $::dbu}]
   puts [format "spares: cluster %-3s %-4s %-8s at %7.2f %6.2f, %2d cells, centre %.2f um from its place" \
-    $cluster $kind [expr {$clock eq "" ? "-" : $clock}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $cells] $offset]
+    $cluster $kind [expr {$clock eq "" ? "-" : $clock}] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] \
+    [llength $cells] $offset]
+}
+foreach {cluster kind clock x y} $places {
+  place_cluster $cluster $kind $clock $x $y
 }
 
 # Repair must leave the spare gates, their ties and tie nets as placed, while
 # the flops stay open to the chains and the clock tree.
-global_connect
-foreach object $untouched {
-  $object setDoNotTouch 1
+proc hold_spares {} {
+  global_connect
+  foreach object $::untouched {
+    $object setDoNotTouch 1
+  }
+  set ::untouched {}
 }
-puts [format "spares: %d cells in %d clusters, %.1f um2" $spare_count [expr {[llength $places] / 5}] $spare_area]
+hold_spares
+
+# tightest classes
+# Their clusters stand at the mean place of each class's end registers in the
+# placement stage's first global placement, run on this floorplan in a
+# session of its own and then thrown away. That placement follows whether
+# these clusters are there more than where they are, so they first stand at
+# the middle of the area south of the band, and are then moved.
+set middle_x [expr {($core_x0 + $core_x1) / 2}]
+set middle_y [expr {($core_y0 + $band_bottom) / 2}]
+set held [list $taken $spare_count $spare_area]
+foreach index {0 1 2 3} {
+  place_cluster t$index gate {} $middle_x $middle_y
+}
+set results $::env(RESULTS_DIR)
+set ::env(SPARE_REGIONS_DB) $results/1_spare_regions.odb
+set ::env(SPARE_REGIONS_OUT) $results/1_spare_regions.txt
+write_db $::env(SPARE_REGIONS_DB)
+exec [info nameofexecutable] -exit -threads $::env(THREADS) -log $results/1_spare_regions.log \
+  [file join [file dirname [info script]] spare_regions.tcl] > /dev/null
+set file [open $::env(SPARE_REGIONS_OUT)]
+set means [split [string trim [read $file]] \n]
+close $file
+if {[llength $means] != [llength $SPARE_CLASS_REGISTERS]} {
+  error "spares: [llength $means] class places for [llength $SPARE_CLASS_REGISTERS] classes"
+}
+
+foreach inst [$block getInsts] {
+  if {[string match spare_t* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach index {0 1 2 3} {
+  odb::dbNet_destroy [$block findNet spare_t${index}_low]
+}
+lassign $held taken spare_count spare_area
+set untouched {}
+foreach mean $means index {0 1 2 3} {
+  lassign $mean pattern count x y
+  puts "spares: $count end registers of $pattern"
+  place_cluster t$index gate {} $x $y
+}
+
+hold_spares
+puts [format "spares: %d cells in %d clusters, %.1f um2" $spare_count [expr {[llength $places] / 5 + [llength $means]}] $spare_area]

@@ -49,7 +49,9 @@ foreach pin [all_registers -clock_pins] {
     error "[get_full_name $pin] has [llength $clocks] clocks"
   }
   set clock [get_name $clocks]
-  if {$clock eq "core_clk"} {
+  if {$clock eq "core_clk" && [string match spare_* [[$iterm getInst] getName]]} {
+    set class "spare flops"
+  } elseif {$clock eq "core_clk"} {
     set class [expr {[behind_gate $iterm] ? "flops gated" : "flops ungated"}]
   } else {
     set class "$clock flops"
@@ -108,10 +110,10 @@ proc members {classes names} {
 # table
 set macro_classes {"macro rclk" "macro wclk" "macro rclk ungated" "macro wclk ungated"}
 set gated_pins [members $classes {"flops gated" "macro rclk" "macro wclk"}]
-set core_pins [members $classes [concat {"flops ungated" "flops gated"} $macro_classes]]
+set core_pins [members $classes [concat {"flops ungated" "flops gated" "spare flops"} $macro_classes]]
 set other_clocks [lmap class [lsort [dict keys $classes]] {expr {[string match "*_clk flops" $class] ? $class : [continue]}}]
 set rows {}
-foreach class [concat {"flops ungated" "flops gated"} $macro_classes] {
+foreach class [concat {"flops ungated" "flops gated" "spare flops"} $macro_classes] {
   if {[dict exists $classes $class]} {
     lappend rows $class [dict get $classes $class]
   }
