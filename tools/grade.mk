@@ -113,9 +113,16 @@ define reset_runs
 	done
 endef
 
+# Each test runs on its own, so that one that fails does not keep the other
+# from running.
+RESET_FOUR_STATE_TESTS ?= $(GRADE_RESET_TESTS)
 define reset_four_state
-	$(1) xcheck XCHECK_NETLIST=$(2)/pnr/final.v XCHECK_TESTS="$(GRADE_RESET_TESTS)" \
-	  CHECKS_DIR=$(2)/checks/reset_four_state
+	status=0; \
+	for test in $(RESET_FOUR_STATE_TESTS); do \
+	  $(1) xcheck XCHECK_NETLIST=$(2)/pnr/final.v XCHECK_TESTS=$$test \
+	    CHECKS_DIR=$(2)/checks/four_state_$$test || status=1; \
+	done; \
+	exit $$status
 endef
 
 .PHONY: grade-reset-runs grade-reset-four-state
