@@ -21,7 +21,10 @@ findings, ER-1 to ER-5, all serious. In these rows a run was seen failing
 only where the row says so. The review of the plan for the 1.2 GHz grade
 (specification, section *The 1.2 GHz grade*) gave GR-1 to GR-5, also all
 serious. Their rows name the runs that cover each case and record no run on
-a design without the fix.
+a design without the fix. The review of the plan for the spare cells of
+release 1.4 (*Balta-IBUF spare cells*) gave SP-1 to SP-4, all
+serious. SP-1's check was seen failing on two bad copies of the base (test
+record *Spare check bad inputs*); the other rows name runs on the base.
 
 .. list-table::
    :header-rows: 1
@@ -431,3 +434,60 @@ a design without the fix.
      - ``eco/release_1_2.md5``, the sums of release 1.2's DEF, GDS, netlist
        and synthesis, checked in ``make signoff`` and ``make ci`` before the
        grade is built.
+   * - SP-1
+     - Release 1.2's change put about 14 of its 36 ORs and ANDs in the lane
+       pin channels and beside the row stores, 20 to 55 um from a 6 by 4
+       grid that stands only south of the band, and a grid cell of 34 by
+       14 um leaves corners about 28 to 33 um from the nearest spare with
+       the tolerance and the cluster's spread. Two ``apb_clk`` clusters
+       could also meet a flop reach that ignores the clock.
+     - Serious
+     - An 8 by 4 grid of full clusters, each within 1.5 um of its point;
+       gate clusters in each lane pin channel and beside each row-store
+       pair; reach measured from the placed spares per kind and, for
+       flops, per clock.
+     - ``make check-spares`` on release 1.4's routed base: south of the
+       band every kind within 22.3 um and ``core_clk`` flops within
+       21.6 um, the gate kinds within 18.7 um in each lane channel,
+       ``apb_clk`` flops within 11.9 um of the APB area. It fails on a
+       copy without cluster ``s13`` and on a copy with a NAND2 input on a
+       signal net (``make check-spares-variants``). ``make replay-change``
+       finds a NOR2 or NAND2 and an INV within 25 um of each of release
+       1.2's 36 sites (worst 18.6 um), and only 31 of 36 on a list without
+       the channel clusters.
+   * - SP-2
+     - The grade's tight paths end in SLVT cells, and one LVT x1 spare gate
+       with two connections of up to 25 um costs about 35 to 50 ps at SS,
+       against +15.4 to +52.1 ps on the seven tightest classes. Release
+       1.2's change needed sizing and three buffers to recover -33.6 ps at a
+       read gate, which a change by metal alone cannot do.
+     - Serious
+     - SLVT gate clusters at twice the drive in the channels and beside the
+       tightest classes, and the reach of a change stated per class.
+     - ``make spare-envelope`` on the base's layout, whose table of each
+       class's slack and the cost of one spare gate of each drive stands in
+       *Balta-IBUF spare cells* and the integration notes.
+   * - SP-3
+     - A planned frozen check with ``except = ["spare_*"]`` exempts the
+       cells that a later change alters, so a spare resized or swapped to
+       another threshold would pass, and keeping only the base layers
+       leaves pins, order and outline unchecked.
+     - Serious
+     - Release 1.5 keeps ``base_layers``, ``ports``, ``pins``,
+       ``pin_order``, ``outline`` and ``clock_tree`` frozen with no
+       exception and holds cells added, removed, resized and moved at 0.
+     - Release 1.5's ``frozen`` check with a resized-spare variant, not
+       yet run. Release 1.4 gives the base: its spares carry dont_touch
+       and FIRM places.
+   * - SP-4
+     - The floorplan check took the starting utilization from the
+       synthesized netlist, which holds no spares, so it would report
+       63.4% whatever they take, and it stopped when the layout's cell
+       count differed from the netlist's.
+     - Serious
+     - The spares are created at the floorplan stage, and the check adds
+       the area of the ``spare_`` cells and expects the netlist's cells
+       plus the spares.
+     - ``make spare-check-floorplan`` on release 1.4's floorplan and placed
+       design: 63.8% from 56,477 netlist cells and 650 spare cells of
+       79.9 um2, against the bound of 64%.

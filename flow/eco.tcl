@@ -42,6 +42,9 @@ if {[llength $failing]} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $HOLD_MARGIN
+  if {[info exists ECO_REPAIR_DESIGN] && $ECO_REPAIR_DESIGN} {
+    repair_design
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $results/5_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \

@@ -21,3 +21,9 @@ set SPARE_CLASS_REGISTERS {
 # not worth its area at the default price. Every repair stage here values
 # 1% of the period at 10% of cell area.
 set AREA_PER_PERIOD 10
+
+# engineering change stage
+# Hold repair on the routed base put a BUFx2 in front of a row-store write
+# data net that runs to all four row stores, 351 ps of slew against 320, so
+# the round ends with a repair of slew and capacitance.
+set ECO_REPAIR_DESIGN 1

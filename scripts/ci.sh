@@ -5,7 +5,9 @@ cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 source scripts/steps.sh
 
-# function checks of releases 1.1 and 1.2 and of the grade, beside the flow
+# function checks of releases 1.1, 1.2 and 1.4, beside the flow
+# Release 1.3 has release 1.4's sources and constraints, so its function
+# checks are release 1.4's.
 function_checks=lock,design,bench,coverage,mutants,faults
 mkdir -p build/ci
 signoff run signoff/balta_ibuf.toml --only $function_checks -j 3 --out build/signoff/ci_function \
@@ -16,9 +18,9 @@ signoff run signoff/balta_ibuf_eco1.toml --only $function_checks -j 3 --out buil
   >build/ci/eco_function.log 2>&1 &
 eco_function_job=$!
 step "grade's copy of the sources" make grade-source
-signoff run signoff/balta_ibuf_1g2.toml --only $function_checks -j 3 --out build/signoff/ci_grade_function \
-  >build/ci/grade_function.log 2>&1 &
-grade_function_job=$!
+signoff run signoff/balta_ibuf_1g2_spare.toml --only $function_checks -j 3 --out build/signoff/ci_spare_function \
+  >build/ci/spare_function.log 2>&1 &
+spare_function_job=$!
 
 # releases 1.1 and 1.2 against the sums of their release runs
 step "release 1.1 layout to GDS" make gds THREADS="$threads"
@@ -28,21 +30,25 @@ step "release 1.2 change and its synthesis" make eco-gds eco-synth THREADS="$thr
 step "release 1.2 database as released" \
   bash -c "grep -v '^#' eco/release_1_2.md5 | md5sum --check --strict"
 
-# the 1.2 GHz grade to GDS
-grade=build/g12/pnr
-step "grade synthesis" make grade-synth THREADS="$threads"
-step "grade floorplan" make grade-floorplan THREADS="$threads"
-step "grade placement" make grade-place THREADS="$threads"
-step "grade floorplan and scan targets" make grade-check-floorplan THREADS="$threads"
-step "grade early sign-off on the placed design" \
-  signoff run signoff/balta_ibuf_1g2.toml --early $grade/2_place.def --out build/signoff/ci_grade_early
-step "grade clock tree" make grade-cts THREADS="$threads"
-step "grade routing" make grade-route THREADS="$threads"
-step "grade router violations and slack" \
-  python3 scripts/route_gate.py --report $grade/4_route.rpt --drc $grade/4_route_drc.rpt
-step "grade engineering change stage" make grade-eco THREADS="$threads"
-step "grade final database and GDS" make grade-gds THREADS="$threads"
-step "grade equivalence of the routed netlist" make grade-equivalence EQ_NETLIST=$grade/final.v THREADS="$threads"
+# release 1.4 to GDS
+base=build/g12s/pnr
+step "release 1.4 synthesis" make spare-synth THREADS="$threads"
+step "release 1.4 floorplan with spare cells" make spare-floorplan THREADS="$threads"
+step "release 1.4 placement" make spare-place THREADS="$threads"
+step "release 1.4 floorplan and scan targets" make spare-check-floorplan THREADS="$threads"
+step "release 1.4 early sign-off on the placed design" \
+  signoff run signoff/balta_ibuf_1g2_spare.toml --early $base/2_place.def --out build/signoff/ci_spare_early
+step "release 1.4 clock tree" make spare-cts THREADS="$threads"
+step "release 1.4 routing" make spare-route THREADS="$threads"
+step "release 1.4 router violations and slack" \
+  python3 scripts/route_gate.py --report $base/4_route.rpt --drc $base/4_route_drc.rpt
+step "release 1.4 engineering change stage" make spare-eco THREADS="$threads"
+step "release 1.4 final database and GDS" make spare-gds THREADS="$threads"
+step "release 1.4 equivalence of the routed netlist" make spare-equivalence EQ_NETLIST=$base/final.v THREADS="$threads"
+step "release 1.4 spare clusters, ties, clocks, chains and reach" make check-spares
+step "a missing cluster and a spare input on a signal stop that check" make check-spares-variants
+step "committed spare list equal to the layout's" make check-spare-list
+step "release 1.2's change against the spare list" make replay-change
 step "grade RTL equal to release 1.2's" make grade-rtl-equivalence THREADS="$threads"
 
 wait_function() {
@@ -55,7 +61,7 @@ step "release 1.1 lock, design, bench, coverage, mutants and faults" \
   wait_function "$function_job" build/ci/function.log
 step "release 1.2 lock, design, bench, coverage, mutants and faults" \
   wait_function "$eco_function_job" build/ci/eco_function.log
-step "grade lock, design, bench, coverage, mutants and faults" \
-  wait_function "$grade_function_job" build/ci/grade_function.log
+step "release 1.4 lock, design, bench, coverage, mutants and faults" \
+  wait_function "$spare_function_job" build/ci/spare_function.log
 
 summary
