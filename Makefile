@@ -101,3 +101,25 @@ change-sites:
 
 replay-change:
 	python3 scripts/spare_replay.py --sites $(CHANGE_SITES) --spares $(SPARE_LIST)
+
+# slack of each class against one spare gate of each drive, on release 1.4's
+# layout and its sign-off parasitics; the committed table must be the one
+# that the layout gives
+ENVELOPE_SIGNOFF ?= $(BUILD)/signoff/balta_ibuf_1g2_spare
+ENVELOPE_TABLE := doc/spare_envelope.rst
+ENVELOPE_DIR ?= $(BUILD)/g12s/envelope
+
+.PHONY: spare-envelope check-spare-envelope
+
+spare-envelope:
+	@mkdir -p $(ENVELOPE_DIR)
+	GRADE_SETTINGS=flow/settings_1g2_spare.tcl PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(SPARE_LAYOUT)/final.def \
+	  CHECK_SPEF=$(ENVELOPE_SIGNOFF)/parasitics/SS.spef CHECK_LIBERTY_ROOT=$(ENVELOPE_SIGNOFF)/liberty \
+	  CHECK_MODE=func CHECK_CORNER=ss REPORT_FILE=$(ENVELOPE_DIR)/spare_envelope.rst \
+	  timeout $(CHECK_TIMEOUT) $(TIMING_TOOL) -exit -no_splash -threads $(CHECK_THREADS) scripts/spare_envelope.tcl \
+	  > $(ENVELOPE_DIR)/envelope.log 2>&1 || { tail -20 $(ENVELOPE_DIR)/envelope.log; exit 1; }
+	grep -v '^\[' $(ENVELOPE_DIR)/envelope.log | tail -30
+	[ "$$(tail -1 $(ENVELOPE_DIR)/envelope.log)" = PASS ]
+
+check-spare-envelope: spare-envelope
+	diff $(ENVELOPE_TABLE) $(ENVELOPE_DIR)/spare_envelope.rst
