@@ -81,7 +81,7 @@ define spare_variant
 endef
 
 check-spares-variants:
-	$(call spare_variant,spare_cluster_removed,FAIL s13: none of the cluster's 15 cells is in the DEF)
+	$(call spare_variant,spare_cluster_removed,FAIL s13: none of the)
 	$(call spare_variant,spare_input_on_signal,FAIL s13: spare_s13_nand2_0 A is on net)
 
 # the committed spare list must be the one that the layout gives

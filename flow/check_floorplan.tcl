@@ -378,12 +378,13 @@ if {$stage eq "floorplan"} {
     "[llength $flops] scan flops, [llength $plain] flops without scan (chains are stitched at placement)"
 } else {
   # Follow each chain from scan_in through SI and QN, and through buffers
-  # and inverters that repair may have put on the way. Functional ports on
+  # and inverters that repair may have put on the way, up to 16 levels
+  # (release 1.4's placed base has a link behind nine). Functional ports on
   # the way are passed, since a register may drive an output as well.
   proc next_loads {net} {
     set found {}
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
       set next {}
       foreach current $nets {
         foreach bterm [$current getBTerms] {

@@ -45,8 +45,7 @@ step "hold on macro paths" make spare-hold-macro CHECK_PARASITICS=$parasitics TH
 step "hold buffers, SLVT and utilization" make spare-cell-shares THREADS="$threads"
 step "four-state run of bench test xcheck" make spare-xcheck XCHECK_NETLIST=$base/final.v THREADS="$threads"
 step "reset_core and reset_apb from random two-state starts" make spare-reset-runs THREADS="$threads"
-step "four-state run of bench test reset_apb" make spare-reset-four-state RESET_FOUR_STATE_TESTS=reset_apb \
-  THREADS="$threads"
+step "four-state runs of bench tests reset_core and reset_apb" make spare-reset-four-state THREADS="$threads"
 step "scan shift through every chain" make spare-scan-shift THREADS="$threads"
 step "grade RTL equal to release 1.2's" make grade-rtl-equivalence THREADS="$threads"
 step "a changed next state stops that proof" make grade-rtl-equivalence-variant THREADS="$threads"
@@ -65,9 +64,5 @@ step "release 1.2's LEF abstract" make build/views/balta_ibuf.lef VIEW_SOURCE_DI
 step "LEF pins equal to release 1.2's" make check-lef-pins LEF_CANDIDATE=build/g12s/views/balta_ibuf.lef
 step "south pins of the final layout" python3 scripts/check_south_pins.py --def $base/final.def
 step "south pins of the LEF abstract" python3 scripts/check_south_pins.py --lef build/g12s/views/balta_ibuf.lef
-
-# open: the netlist from an unknown start state
-miss "four-state run of bench test reset_core" make spare-reset-four-state RESET_FOUR_STATE_TESTS=reset_core \
-  THREADS="$threads"
 
 summary
