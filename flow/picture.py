@@ -16,6 +16,7 @@ UNITS = [
     ("pack", "pack", "#8a4fc4", r"u_pack\."),
     ("apb", "APB, registers", "#e05fb4", r"u_apb_slave\.|u_regs\.|u_core_reset\.|u_apb_reset\."),
     ("storage", "macro ties, gates", "#1fb3c4", r"u_storage\."),
+    ("spare", "spare cells", "#000000", r"spare_"),
 ]
 REPAIR = ("repair", "clock, repair", "#9a9a9a", r"clkbuf_|(rebuffer|hold|input|output|load_slew)\d")
 COLOUR = {key: colour for key, _, colour, _ in UNITS + [REPAIR]}
