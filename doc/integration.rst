@@ -7,13 +7,43 @@ an outline of 210.72 um by 95.85 um with 36 register file macros along its
 north edge, the fetch, credit and dispatch ports on its south edge facing the
 decode and rename block, and an APB slave for its settings. It runs at
 1.1 GHz at the SS corner on ``core_clk`` and at 200 MHz on ``apb_clk``.
-Release 1.3 is the block's 1.2 GHz grade for the core's faster bin, and its
-notes are in the next section. Release 1.2 is commit 9b9baac. Every other
+Release 1.3 is the block's 1.2 GHz grade for the core's faster bin, and
+release 1.4 is the grade's production base with spare cells. Their notes
+are in the next two sections. Release 1.2 is commit 9b9baac. Every other
 figure in these notes comes from its release run, in which ``make signoff``
 rebuilt the block from a clean checkout and an empty build folder (run
 record *Release 1.2*), unless a section names another run. Release 1.1 is
 commit 4bb07d6 and release 1.0 is commit 10d2212 (run records *Release 1.1*
 and *Release 1.0*).
+
+Release 1.4, the production base of the grade
+==============================================
+
+Release 1.4 is release 1.3 laid out again with 48 clusters of spare cells,
+so that a later change can be made in the metal layers alone. Its
+footprint and pins are those of releases 1.2 and 1.3: the outline, the
+pins with their shapes, layers and order, the M9 supply pins, the entry of
+``core_clk``, the ports, the APB map, the scan chains' ends and the timing
+budgets are unchanged, and ``make check-lef-pins`` finds its LEF abstract
+equal to release 1.2's in size and in all 1,432 pins and 1,506 shapes. The
+integrator can take it as a drop-in for release 1.3. Its views are written
+into ``build/g12s/views`` (``make spare-views``). The figures of release 1.3
+in the table of the next section hold for release 1.4 but for those in
+run record *Release 1.4*.
+
+The spare cells are described in *Balta-IBUF spare cells*, and listed with
+their cells, places, clocks and chain positions in ``doc/spare_list.csv``.
+A change takes a spare by metal alone: it cuts the spare's inputs from the
+cluster's tie net, routes its new nets to them and connects the spare's
+output. A spare flop keeps its clock, scan enable and chain links, so it is
+already clocked by an ungated leaf and already on a chain of its clock.
+Drive, threshold and place cannot change, so a path whose slack does not
+cover the cost of one spare gate needs new cells or a new base. The table
+below gives that cost for each class of the worst-path table on the base's
+layout, for a NAND2 and an inverter of each drive with wires of 25 um into
+and out of the gate.
+
+.. include:: spare_envelope.rst
 
 Release 1.3, the 1.2 GHz grade
 ==============================

@@ -30,6 +30,13 @@ layout, and wrote and checked its views. It took 79 minutes and ended::
    open: four-state reset runs on the routed netlist: fails, as listed open
    22 passed, 0 failed, 1 listed open
 
+The last step ran the bench tests ``reset_core`` and ``reset_apb`` from an
+all-x start, and stopped at the failing ``reset_core``, so ``reset_apb`` did
+not run in four states in that step. It passes when run alone on the same
+netlist (``make grade-reset-four-state RESET_FOUR_STATE_TESTS=reset_apb``,
+run on the development build, whose netlist has the release's sum), and
+``make signoff-release-1-3`` now reports the two tests as separate steps.
+
 The sign-off report holds ``"verdict": "PASS"`` and ``"release": true`` with
 no check left out. Its ``record`` check found every figure within 2% of
 ``runs/signoff.csv``, whose grade rows a ``signoff run
@@ -127,13 +134,30 @@ failed at edge 503::
 
    ERROR edge 503: slot 5 thread 2: uop 8802fbacdc629d1XXxXXXXXX error x, expected 8802fbacdc629d12403758ca error 0 (row 11, instruction 54)
 
-The same run passes on the RTL, on release 1.2's netlist at 909 and 833 ps
-and on the grade's netlist at 909 ps. Synthesis warned of the cause: from
-power-up the cells give x where the RTL has a value, because both arms of a
-choice agree while its select, from ``u_crack.c_begin_first`` and other
-registers without reset, is x. A silicon register holds 0 or 1, so the case
-is one of four-state simulation. Why it shows at 833 ps and not at 909 ps
-was not traced further.
+The same run passes on the RTL and on release 1.2's netlist at 909 and
+833 ps. Synthesis warned of the kind of cause: from power-up the cells can
+give x where the RTL has a value, because both arms of a choice agree while
+its select is x. A silicon register holds 0 or 1, so the case is one of
+four-state simulation.
+
+The x was traced later, on this netlist, back to one cell. At edge 501 the
+crack stage of group 0 builds uop 5 from a window of four instructions, and
+slots 4 and 5 hold storage rows that have not been written since power-up,
+whose macros return x. The RTL tests whether slot 5 fills uop 5
+(``ibuf_crack.sv``, ``if (uops[p] == 4'(u))``), and the count of uops before
+slot 5 is 7 or 8 whatever slot 4's two-uop flag is, so the test is false.
+Synthesis for 833 ps built the test from a full adder of that flag, and the
+flag reaches ``OR3x1_ASAP7_75t_L _095965_`` as the carry, again through an
+``AO21``, and inverted as the sum. The OR of c, c and not c is 1 for both
+values of c, but four-state simulation gives x, and the x passes through
+``g_group[0].u_crack.c_uop[231]`` and ``u_pack.first_uop[231]`` to
+``dispatch_uop`` and ``dispatch_parity_error[5]`` at edge 503. Release 1.2's
+synthesis, for 909 ps, built the same test as an AND whose other input, the
+flags of slots 0 to 3, is a known 0, so it keeps the value. No register
+without a reset is in the cone (``u_crack.c_begin_first``, which the
+synthesis note named, is reset and is not on this path), and every
+two-state content of the storage gives the RTL's uop, so the x is a
+pessimism of four-state simulation and no hazard on silicon.
 
 The synthesis rule that builds such choices as gates (its messages are
 in ``tools/README.rst``) was tried on the
@@ -238,11 +262,10 @@ run, with the parasitics that the sign-off command extracted:
      - 2,168 flop-to-macro and 984 macro-to-flop paths, worst +16.8 ps at FF
    * - hold buffers, SLVT
      - 5,167 buffers, 4.28% of cell area; 16,608 SLVT cells, 23.6%
-   * - four-state check after reset
+   * - four-state run of bench test ``xcheck``
      - passes on the RTL and the routed netlist
-   * - reset runs on the routed netlist
-     - ``reset_core`` and ``reset_apb`` pass at 833 ps from three random
-       two-state starts, and on the RTL
+   * - bench tests ``reset_core`` and ``reset_apb`` on the routed netlist
+     - pass at 833 ps from three random two-state starts, and on the RTL
    * - scan shift
      - every chain shifts, 16 of 16
    * - grade RTL against release 1.2's
@@ -259,8 +282,9 @@ run, with the parasitics that the sign-off command extracted:
 Not checked or still open
 =========================
 
-* The four-state ``reset_core`` run on the routed netlist fails as
-  described above. ``reset_apb`` passes in four states.
+* The four-state run of bench test ``reset_core`` on the routed netlist
+  fails as described above. Bench test ``reset_apb`` passes in four states
+  when run alone.
 * Fed at bumps (``make ir-bumps``), VSS drops 2.78% in the grade, over the
   2.5% limit as in release 1.1 (2.74%). Fed over the M9 pins, as the
   sign-off ``ir`` check does, it drops 0.70%.

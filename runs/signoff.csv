@@ -32,6 +32,23 @@ balta_ibuf_1g2,setup_slack_ns,0.015358
 balta_ibuf_1g2,synth_cells,56441
 balta_ibuf_1g2,timed_endpoints,45412
 balta_ibuf_1g2,wire_length_um,582180
+balta_ibuf_1g2_spare,bench_dispatch_uops_per_cycle,8
+balta_ibuf_1g2_spare,bench_fetch_to_dispatch_cycles,6
+balta_ibuf_1g2_spare,bench_full_read_dispatch_uops_per_cycle,8
+balta_ibuf_1g2_spare,bench_pair_dispatch_uops_per_cycle,8
+balta_ibuf_1g2_spare,cell_area_um2,10026.5
+balta_ibuf_1g2_spare,core_area_um2,18885.8
+balta_ibuf_1g2_spare,die_area_um2,20197.5
+balta_ibuf_1g2_spare,excepted_endpoints,6736
+balta_ibuf_1g2_spare,exceptions,14
+balta_ibuf_1g2_spare,hold_slack_ns,0.015284
+balta_ibuf_1g2_spare,max_delays_ns,0.833
+balta_ibuf_1g2_spare,period_ns,0.833
+balta_ibuf_1g2_spare,power_mw,90.4723
+balta_ibuf_1g2_spare,setup_slack_ns,0.026112
+balta_ibuf_1g2_spare,synth_cells,56441
+balta_ibuf_1g2_spare,timed_endpoints,45548
+balta_ibuf_1g2_spare,wire_length_um,591565
 balta_ibuf_eco1,bench_dispatch_uops_per_cycle,8
 balta_ibuf_eco1,bench_fetch_to_dispatch_cycles,6
 balta_ibuf_eco1,bench_full_read_dispatch_uops_per_cycle,8

@@ -571,3 +571,152 @@ synthesis against 2.3% for release 1.2, 23.6% after layout against 13.8%).
 The worst setup class is now F's accept and free-row update, +15.4 ps, from
 ``u_regs.credit_load`` through 32 levels. The worst hold at FF is +15.2 ps on
 a scan link inside the group 1 rotator, and flop to macro holds +16.8 ps.
+
+Release 1.4, the base with spare cells
+======================================
+
+Release 1.4's base was timed the same way at 833 ps, on the development
+build of commit 1cde6b9 (DEF md5 eef5a70d...), which the release run
+rebuilt byte for byte, and the parasitics of its sign-off run with
+``--record`` (``build/signoff/balta_ibuf_1g2_spare``). The sessions ran with
+``GRADE_SETTINGS=flow/settings_1g2_spare.tcl`` in the environment. The last
+two columns are release 1.3's, from the table above. Trimmed paths are in
+*Worst path excerpts* of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Setup, SS
+     - Hold, FF
+     - 1.3 setup
+     - 1.3 hold
+   * - P read-pointer loop
+     - +42.9
+     - +23.7
+     - +29.4
+     - +22.7
+   * - P window sizing (row masks into P)
+     - +53.4
+     - +73.1
+     - +33.5
+     - +73.5
+   * - D credit loop
+     - +62.3
+     - +35.7
+     - +48.8
+     - +38.1
+   * - D decision into the X selects
+     - +31.8
+     - +24.7
+     - +25.5
+     - +23.1
+   * - Macro read data into the rotators
+     - +105.8
+     - +208.4
+     - +109.5
+     - +206.4
+   * - C compaction
+     - +26.1
+     - +25.0
+     - +46.9
+     - +24.8
+   * - X packing and PC add
+     - +64.1
+     - +31.2
+     - +54.9
+     - +35.1
+   * - F accept and free rows
+     - +28.1
+     - +36.1
+     - +15.4
+     - +27.5
+   * - Fetch in
+     - +37.7
+     - +20.0
+     - +68.4
+     - +22.8
+   * - ``fetch_ready`` out
+     - +235.2
+     - +73.7
+     - +235.2
+     - +72.2
+   * - Credit and flush in
+     - +117.0
+     - +23.5
+     - +121.5
+     - +23.2
+   * - Dispatch out
+     - +158.8
+     - +48.7
+     - +154.8
+     - +53.1
+   * - APB in
+     - +2,342.5
+     - +17.9
+     - +1,888.5
+     - +21.8
+   * - APB out
+     - +2,613.6
+     - +42.5
+     - +2,645.6
+     - +63.7
+   * - APB to core crossing
+     - +74.6
+     - no check
+     - +106.8
+     - no check
+   * - Core to APB crossing
+     - +502.3
+     - no check
+     - +472.8
+     - no check
+   * - Flop to macro
+     - +59.9
+     - +19.9
+     - +52.1
+     - +16.8
+   * - Macro to flop
+     - +105.8
+     - +180.2
+     - +109.5
+     - +178.1
+   * - Read clock-gate enables
+     - +51.8
+     - +112.8
+     - +50.5
+     - +117.5
+   * - FULL_READ fan-out
+     - +94.3
+     - +47.0
+     - +162.7
+     - +41.0
+   * - Shift mode, any path
+     - +74.6
+     - +15.3
+     - +106.8
+     - +15.2
+   * - Shift mode, scan inputs
+     - +6,734.8
+     - +15.3
+     - +6,699.5
+     - +15.2
+   * - Shift mode, link into FULL_READ
+     - +9,803.5
+     - +20.2
+     - +9,802.5
+     - +26.0
+   * - Shift mode, link out of FULL_READ
+     - +9,728.4
+     - +47.0
+     - +9,749.7
+     - +41.0
+
+Every class meets 833 ps. The placement of the base differs from release
+1.3's, so the core classes moved by up to 31 ps either way: the worst setup class
+is now C's compaction, +26.1 ps, and F's accept went from +15.4 to
++28.1 ps. The repair price of the base (1% of the period worth 10% of cell
+area) raised the SLVT share from 23.6% to 26.0% of cells. The worst hold at
+FF is +15.3 ps on a scan link inside the group 1 rotator, and flop to macro
+holds +19.9 ps.
