@@ -27,9 +27,42 @@ pins with their shapes, layers and order, the M9 supply pins, the entry of
 budgets are unchanged, and ``make check-lef-pins`` finds its LEF abstract
 equal to release 1.2's in size and in all 1,432 pins and 1,506 shapes. The
 integrator can take it as a drop-in for release 1.3. Its views are written
-into ``build/g12s/views`` (``make spare-views``). The figures of release 1.3
-in the table of the next section hold for release 1.4 but for those in
-run record *Release 1.4*.
+into ``build/g12s/views`` (``make spare-views``), and every port group of
+its timing models agreed with the block within 1.5 ps. The budgets and
+clocks in the table of the next section hold for release 1.4, and its
+clock arrivals, latencies and power are these (run record *Release 1.4*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - mean ``core_clk`` arrival at the registers, SS, TT, FF
+     - 217.1, 159.0, 126.5 ps
+     - 221.7, 164.1, 131.9 ps
+   * - mean ``apb_clk`` arrival at the registers, SS, TT, FF
+     - 109.9, 79.8, 63.3 ps
+     - 113.0, 81.7, 64.6 ps
+   * - insertion delay, latest sink, SS and FF
+     - 261.3 ps, 159.0 ps
+     - 257.4 ps, 157.5 ps
+   * - skew over flops and macro clock pins, SS and FF
+     - 34.9 ps, 31.2 ps
+     - 26.4 ps, 23.3 ps
+   * - power, ``workload``, FULL_READ at 0 and at 1 (estimates)
+     - 89.9 mW, 123.3 mW
+     - 90.5 mW, 124.0 mW
+   * - worst hold inside the block, FF and SS
+     - +15.2 ps, +34.6 ps
+     - +15.3 ps, +35.8 ps
+
+Fed over the M9 pins, release 1.4 drops 0.70% on VSS with FULL_READ at 0
+and 1.03% with FULL_READ at 1. Fed at bumps of 16 um on a 50 um grid per net
+(``make ir-bumps``) it drops 2.75% on VSS and 1.50% on VDD with FULL_READ at
+0, so the parent must feed the M9 straps along their length, as for
+releases 1.1 and 1.3 (estimates on the typical-only macro model).
 
 The spare cells are described in *Balta-IBUF spare cells*, and listed with
 their cells, places, clocks and chain positions in ``doc/spare_list.csv``.

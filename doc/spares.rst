@@ -81,7 +81,7 @@ Each cluster's centre lies within 0.15 um of its place. The places of the
 on the floorplan with these four clusters present in a session of its own
 and then thrown away, because placement follows whether the clusters exist
 more than where they stand. On the final layout the four clusters lie 0.5
-to 8.5 um from the mean place of their classes' end registers.
+to 9.1 um from the mean place of their classes' end registers.
 
 Connections
 ===========

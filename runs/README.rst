@@ -181,3 +181,48 @@ used RTL that was not yet committed, and are kept for what they decided.
      - 0
      - 9,645
      - *Release 1.3*
+   * - release 1.4, clusters of the tightest classes from a placement without them
+     - sign-off, stopped
+     - +9.1 (flow)
+     - 0
+     - +16.3 (flow)
+     - 0
+     - 0
+     - 9,692
+     - *Release 1.4* (every check that ran passed; two clusters 35 to 47 um from their classes)
+   * - release 1.4, those clusters placed with them present
+     - GDS
+     - -5.6 (flow)
+     - -64.3
+     - +16.2 (flow)
+     - 0
+     - 0
+     - 9,718
+     - *Release 1.4*
+   * - release 1.4, repair pricing 1% of period at 10% of area
+     - sign-off
+     - +17.9 (flow)
+     - 0
+     - +16.2 (flow)
+     - 0
+     - 0
+     - 10,027
+     - *Release 1.4* (failed only ``electrical``, one hold buffer at 344.5 ps of slew)
+   * - release 1.4, slew repair in the change stage, ``signoff run --record``
+     - sign-off
+     - +26.1
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 10,027
+     - *Release 1.4*
+   * - release 1.4, ``make signoff`` with ``--release``, commit b0f1536
+     - sign-off
+     - +26.1
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 10,027
+     - *Release 1.4*
