@@ -18,14 +18,15 @@ eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 eco-layout: $(ECO_PNR_DIR)/final.odb
 eco-gds: $(ECO_PNR_DIR)/final.gds
 
-# patched_copy SRC CASES PATCHES: the RTL, bench and model copied to SRC with
-# the patches applied in order, and the planted faults retargeted to the copy
+# patched_copy SRC CASES PATCHES [FAULTS]: the RTL, bench and model copied to
+# SRC with the patches applied in order, and the planted faults (with a
+# release's own FAULTS) retargeted to the copy
 define patched_copy
 	rm -rf $(1) $(2)
 	mkdir -p $(1) $(2)
 	cp -r rtl tb model $(1)/
 	for patch in $(3); do patch -s -p1 -d $(1) < $$patch || exit 1; done
-	for case in $(ECO_FAULTS); do \
+	for case in $(ECO_FAULTS) $(4); do \
 	  sed -e 's#^\(---\|+++\) \([ab]\)/\(rtl\|tb\|model\)/#\1 \2/$(1)/\3/#' $$case > $(2)/$$(basename $$case); \
 	done
 	touch $@
