@@ -16,3 +16,18 @@ patience = 3
 synth = "build/g12/synth/balta_ibuf.v"
 def = "build/g12/pnr/final.def"
 gds = "build/g12/pnr/final.gds"
+
+# design review PR-1: one macro per lane dispatches stale instructions from a partial row
+[[fault]]
+patch = "build/g12/cases/review_pr1_one_macro_per_lane.patch"
+fails = "bench"
+
+# a read clock gate held open by its test enable trips the wrappers' clock assertions
+[[fault]]
+patch = "build/g12/cases/clock_gate_test_enable_mutant.patch"
+fails = "bench"
+
+# FULL_READ left out of copy 1's enable trips the assertion a_full_reads
+[[fault]]
+patch = "build/g12/cases/eco_full_read_no_copy_one.patch"
+fails = "bench"

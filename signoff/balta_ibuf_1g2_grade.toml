@@ -1,5 +1,5 @@
-# the part of the 1.2 GHz grade that releases 1.3 and 1.4 share: modes,
-# port budgets of the scan ports and the shift mode, and the faults
+# the part of the 1.2 GHz grade that releases 1.3 to 1.5 share: modes and
+# port budgets of the scan ports and the shift mode
 
 [[mode]]
 name = "func"
@@ -23,18 +23,3 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.41]
 output_ns = [0.0, 0.365]
-
-# design review PR-1: one macro per lane dispatches stale instructions from a partial row
-[[fault]]
-patch = "build/g12/cases/review_pr1_one_macro_per_lane.patch"
-fails = "bench"
-
-# a read clock gate held open by its test enable trips the wrappers' clock assertions
-[[fault]]
-patch = "build/g12/cases/clock_gate_test_enable_mutant.patch"
-fails = "bench"
-
-# FULL_READ left out of copy 1's enable trips the assertion a_full_reads
-[[fault]]
-patch = "build/g12/cases/eco_full_read_no_copy_one.patch"
-fails = "bench"
