@@ -17,6 +17,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/spare.mk
+include tools/eco2.mk
 
 ci:
 	bash scripts/ci.sh
