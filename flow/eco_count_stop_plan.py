@@ -31,6 +31,9 @@ ACKNOWLEDGE = "u_regs.acknowledge$_DFF_P_"
 WRITE = "u_apb_slave.held_write$_DFFE_PP_"
 ADDRESS = "u_apb_slave.held_address[{}]$_DFFE_PP_"
 CONTROL_WORD = 0x003
+COUNTER_WORD = 0x040
+# the counters' area, whose spares are kept for their enables
+COUNTER_AREA = (165.0, 0.0, 210.0, 60.0)
 
 
 class PlanError(Exception):
@@ -186,11 +189,58 @@ def nearest_copy(design, copies, inverted, point):
     return min(choices)[1]
 
 
-# counters' logic and the event nets at its edge
-def event_nets(design, report):
+# events of the counters
+# The counters' logic is counted from its event registers inward: the nets
+# at its edge that carry an event show how far synthesis merged the sources,
+# for example STALL_COUNT's OR of four credit flags.
+def event_edge(design, report):
     counters = set(design.matching(COUNTER_FLOP, 1280)) | set(design.matching(COUNTER_GATE, 40))
     event_regs = {}
     for kind, (expression, count) in EVENTS.items():
+        for name in design.matching(expression, count):
+            event_regs[design.pin_net(name, "QN")] = kind
+    cone = set()
+    stack = [design.pin_net(name, pin) for name in counters for pin in ("D", "ENA") if pin in design.insts[name][1]]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen or net not in design.driver:
+            continue
+        seen.add(net)
+        name, _ = design.driver[net]
+        if name in counters or not design.combinational(name):
+            continue
+        cone.add(name)
+        stack.extend(n for p, n in design.insts[name][1].items() if p not in OUTPUTS)
+    reached = defaultdict(set)
+    for net, kind in event_regs.items():
+        stack = [net]
+        visited = set()
+        while stack:
+            current = stack.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for load, _ in design.loads.get(current, []):
+                if load in cone:
+                    reached[kind].add(load)
+                    stack.extend(n for p, n in design.insts[load][1].items() if p in OUTPUTS)
+    report.append(f"counters' logic: {len(cone)} cells; cells reached by valid {len(reached['valid'])}, "
+                  f"flush {len(reached['flush'])}, credit flags {len(reached['blocked'])}")
+    first = [design.master(load) for net, kind in event_regs.items() if kind == "blocked"
+             for load, _ in design.loads.get(net, []) if load in cone]
+    report.append(f"credit flags enter the counters' logic at {len(first)} pins, "
+                  f"{sum(1 for master in first if master.startswith('AND4'))} of them on four-input ANDs, "
+                  f"so no net of release 1.4 carries blocked alone")
+
+
+# event nets at the edge of the counters' logic, on a path to a clock-gate
+# enable, with their value while no event comes
+def held_event_nets(design, kinds, report):
+    counters = set(design.matching(COUNTER_FLOP, 1280)) | set(design.matching(COUNTER_GATE, 40))
+    event_regs = {}
+    for kind in kinds:
+        expression, count = EVENTS[kind]
         for name in design.matching(expression, count):
             event_regs[design.pin_net(name, "QN")] = (kind, name)
     reset_net = design.pin_net(design.instance(RESET), "QN")
@@ -322,16 +372,16 @@ def event_nets(design, report):
     for entry in gated:
         for kind in entry["kinds"]:
             counts[kind] += 1
-    for kind in EVENTS:
+    for kind in kinds:
         if not counts[kind]:
             raise PlanError(f"no edge net of the counters carries a {kind} event")
-    report.append(f"counters' logic: {len(cone)} cells, {sum(1 for n in cone if pure[n])} of them feed only "
-                  f"the counters; {len(gated)} nets at its edge carry events "
-                  + ", ".join(f"{kind} {counts[kind]}" for kind in EVENTS))
-    return gated, reset_net
+    report.append(f"{len(gated)} nets at the edge of the counters' logic carry a held event on a path to a "
+                  f"clock-gate enable: " + ", ".join(f"{kind} {counts[kind]}" for kind in kinds))
+    return gated
 
 
-# nets of the register interface by their function
+# nets of the register interface by their function, over the request,
+# acknowledge, core reset, write and address registers
 def interface_nets(design):
     variables = [REQUEST, ACKNOWLEDGE, RESET, WRITE] + [ADDRESS.format(bit) for bit in range(2, 12)]
     for name in variables:
@@ -340,13 +390,13 @@ def interface_nets(design):
     mask = (1 << rows) - 1
 
     def state(index):
-        return sum(1 << row for row in range(rows) if row >> index & 1)
+        return column(index, rows)
 
     values = {design.pin_net(name, "QN"): mask ^ state(index) for index, name in enumerate(variables)}
     known = dict(values)
-    for _ in range(10):
+    for _ in range(12):
         grown = False
-        candidates = {load for net in known for load, _ in design.loads.get(net, [])}
+        candidates = {load for net in list(known) for load, _ in design.loads.get(net, [])}
         for name in candidates:
             if not design.combinational(name):
                 continue
@@ -360,19 +410,34 @@ def interface_nets(design):
                     grown = True
         if not grown:
             break
-    request, acknowledge, reset = state(0), state(1), state(2)
-    select = mask
-    for bit in range(2, 12):
-        address = state(4 + bit - 2)
-        select &= address if CONTROL_WORD >> (bit - 2) & 1 else mask ^ address
+    by_value = defaultdict(list)
+    for net, value in known.items():
+        if net in design.driver:
+            by_value[value].append(net)
+
+    def word_select(word):
+        select = mask
+        for bit in range(2, 12):
+            address = state(4 + bit - 2)
+            select &= address if word >> (bit - 2) & 1 else mask ^ address
+        return select
+
+    request, acknowledge, reset, write = state(0), state(1), state(2), state(3)
     access = request & (mask ^ acknowledge) & (mask ^ reset)
-    wanted = {"access": access, "access_n": mask ^ access, "select": select}
-    found = {}
-    for label, table in wanted.items():
-        nets = sorted(net for net, value in known.items() if value == table and net in design.driver)
-        if not nets:
+    found = {"access": sorted(by_value[access]), "access_n": sorted(by_value[mask ^ access]),
+             "select": sorted(by_value[word_select(CONTROL_WORD)])}
+    for label in ("access", "access_n", "select"):
+        if not found[label]:
             raise PlanError(f"no net of release 1.4 gives {label}")
-        found[label] = nets
+    # a counter's own write or the core reset, which open its clock gate
+    # whatever the events
+    for thread in range(8):
+        for counter in range(5):
+            write_or_reset = reset | (access & write & word_select(COUNTER_WORD + 8 * thread + counter))
+            found[("open", thread, counter)] = sorted(by_value[write_or_reset])
+            found[("open_n", thread, counter)] = sorted(by_value[mask ^ write_or_reset])
+            if not found[("open", thread, counter)] and not found[("open_n", thread, counter)]:
+                raise PlanError(f"no net of release 1.4 gives the write or reset of counter {thread}.{counter}")
     return found
 
 
@@ -406,9 +471,11 @@ class Spares:
         self.taken.append(name)
         return name
 
-    def core_flop(self, point):
+    # a free core-clock flop nearest the point, outside a box left to others
+    def core_flop(self, point, away=None):
         choices = [(distance(place, point), cluster) for cluster, place in self.cluster_place.items()
-                   if cluster.startswith("s") and self.free[(cluster, "sdfh")]]
+                   if cluster.startswith("s") and self.free[(cluster, "sdfh")]
+                   and not (away and away[0] <= place[0] <= away[2] and away[1] <= place[1] <= away[3])]
         if not choices:
             raise PlanError("no free core-clock spare flop")
         return self.take(min(choices)[1], "sdfh")
@@ -438,11 +505,39 @@ FORMS = {
          ("xor2", {"A": "mid", "B": "HI", "Y": "out"})],
     ],
 }
-TWO_CELL_PENALTY = 3.0
+# forms of a held clock-gate enable, E & (RUN | OPEN): each a list of
+# (cell kind, pins by role) from one cluster, with the nets that it needs.
+# "out" is the held enable and "mid" a net between two cells.
+ENABLE_FORMS = [
+    ({"OPEN"}, [("ao22", {"A1": "E", "A2": "RUN", "B1": "OPEN", "B2": "HI", "Y": "out"})]),
+    ({"EN", "OPEN_N"}, [("aoi22", {"A1": "EN", "A2": "HI", "B1": "CS", "B2": "OPEN_N", "Y": "out"})]),
+    ({"EN", "OPEN"}, [("nor2", {"A": "RUN", "B": "OPEN", "Y": "mid"}), ("nor2", {"A": "EN", "B": "mid", "Y": "out"})]),
+    ({"EN", "OPEN"}, [("nor2", {"A": "RUN", "B": "OPEN", "Y": "mid"}),
+                      ("oai22", {"A1": "EN", "A2": "mid", "B1": "HI", "Y": "out"})]),
+    ({"OPEN_N"}, [("nand2", {"A": "CS", "B": "OPEN_N", "Y": "mid"}), ("ao22", {"A1": "E", "A2": "mid", "Y": "out"})]),
+    ({"OPEN"}, [("oai22", {"A1": "E", "B1": "RUN", "B2": "OPEN", "Y": "mid"}), ("inv", {"A": "mid", "Y": "out"})]),
+    ({"OPEN_N"}, [("inv", {"A": "E", "Y": "mid"}), ("aoi22", {"A1": "mid", "A2": "HI", "B1": "CS", "B2": "OPEN_N",
+                                                            "Y": "out"})]),
+    ({"OPEN"}, [("oai22", {"A1": "E", "B1": "RUN", "B2": "OPEN", "Y": "mid"}), ("xor2", {"A": "mid", "B": "HI",
+                                                                                       "Y": "out"})]),
+    ({"OPEN"}, [("inv", {"A": "E", "Y": "mid"}), ("nor2", {"A": "RUN", "B": "OPEN", "Y": "mid2"}),
+                ("nor2", {"A": "mid", "B": "mid2", "Y": "out"})]),
+    ({"OPEN_N"}, [("nand2", {"A": "CS", "B": "OPEN_N", "Y": "mid"}), ("nand2", {"A": "E", "B": "mid", "Y": "mid2"}),
+                  ("inv", {"A": "mid2", "Y": "out"})]),
+    ({"OPEN_N"}, [("nand2", {"A": "CS", "B": "OPEN_N", "Y": "mid"}), ("nand2", {"A": "E", "B": "mid", "Y": "mid2"}),
+                  ("xor2", {"A": "mid2", "B": "HI", "Y": "out"})]),
+    ({"OPEN_N"}, [("nand2", {"A": "CS", "B": "OPEN_N", "Y": "mid"}), ("aoi22", {"A1": "E", "A2": "mid", "Y": "mid2"}),
+                  ("inv", {"A": "mid2", "Y": "out"})]),
+]
+EXTRA_CELL_COST = 4.0
 SAMPLED_ROWS = 4096
-LOAD_WEIGHT = 1.0
-GROUP_RADIUS = 10.0
-GROUP_SIZE = 4
+AVOID_COST = 60.0
+# counters whose enables are held one by one, instruction, uop and parity:
+# the valid bits reach them through the increment logic, whose timing has
+# no room for a gate
+ENABLE_COUNTERS = (0, 1, 4)
+GROUP_RADIUS = 15.0
+GROUP_SIZE = 8
 
 
 class Plan:
@@ -480,17 +575,17 @@ class Plan:
             self.cells.append((cell, self.design.master(cell), label))
         return names
 
-    def gate(self, label, operation, point, source_point, nets, two_cells=False):
+    def gate(self, label, operation, point, source_point, nets, avoid=None):
         best = None
         for cluster, place in self.spares.cluster_place.items():
             for form in FORMS[operation]:
-                if two_cells and len(form) < 2:
-                    continue
                 kinds = [kind for kind, _ in form]
                 if not self.spares.available(cluster, kinds):
                     continue
                 cost = distance(source_point, place) + distance(place, point) - distance(source_point, point)
-                cost += TWO_CELL_PENALTY * (len(form) - 1) + LOAD_WEIGHT * distance(place, point)
+                cost += EXTRA_CELL_COST * (len(form) - 1)
+                if avoid and avoid[0] <= place[0] <= avoid[2] and avoid[1] <= place[1] <= avoid[3]:
+                    cost += AVOID_COST
                 if best is None or cost < best[0]:
                     best = (cost, cluster, form)
         if best is None:
@@ -501,41 +596,19 @@ class Plan:
         names = self.place_cells(label, form, cluster, nets)
         return cluster, names, cost, nets.get("mid")
 
-    # COUNT_STOP is held in one spare flop for each group of its loads, all
-    # loaded alike, so that each group is driven from near by the flop's QN
-    # and an inverter beside it.
-    def clones(self, enable, enable_n, data_n, report):
-        loads = [(cell, pin, role, self.design.place(cell)) for cell, pin, role in self.pending]
-        groups = []
-        while loads:
-            loads.sort(key=lambda load: (load[3][0], load[3][1]))
-            seed = loads[0][3]
-            group = [load for load in loads if distance(load[3], seed) <= GROUP_RADIUS][:GROUP_SIZE]
-            loads = [load for load in loads if load not in group]
-            groups.append(group)
-        inverters = [[("inv", {"A": "T", "Y": "out"})], [("nand2", {"A": "T", "B": "HI", "Y": "out"})],
-                     [("nor2", {"A": "T", "Y": "out"})]]
-        flops = []
-        for index, group in enumerate(groups):
-            point = centroid([load[3] for load in group])
-            flop = self.spares.core_flop(point)
-            flop_place = self.design.place(flop)
-            run = self.design.pin_net(flop, "QN")
-            stop = self.new_net(f"eco_count_stop_{index}")
-            cluster, form = self.nearest(flop_place, inverters)
-            self.place_cells(f"count_stop_{index}", form, cluster, {"T": run, "out": stop})
-            hold = self.new_net(f"eco_count_stop_{index}_next")
-            cluster, form = self.nearest(flop_place, [[("aoi22", {"A1": "EN", "A2": "DN", "B1": "ENN", "B2": "RUN",
-                                                                  "Y": "out"})]])
-            self.place_cells(f"count_stop_{index}", form, cluster,
-                             {"EN": enable, "DN": data_n, "ENN": enable_n, "RUN": run, "out": hold})
-            self.connect(flop, "D", hold)
-            self.lines.append(f"eco_plan_flop {flop} count_stop")
-            for cell, pin, role, _ in group:
-                self.connect(cell, pin, run if role == "RUN" else stop)
-            flops.append(flop)
-            report.append(f"count_stop copy {flop} drives {len(group)} loads around ({point[0]:.1f}, {point[1]:.1f})")
-        return flops
+    # the best form in each cluster and its cost
+    def costs(self, point, forms):
+        found = []
+        for cluster, place in self.spares.cluster_place.items():
+            best = None
+            for rank, form in enumerate(forms):
+                if self.spares.available(cluster, [kind for kind, _ in form]):
+                    cost = distance(place, point) + EXTRA_CELL_COST * (len(form) - 1) + 0.1 * rank
+                    if best is None or cost < best[0]:
+                        best = (cost, cluster, form)
+            if best:
+                found.append(best)
+        return found
 
     def nearest(self, point, forms, kinds="any"):
         best = None
@@ -544,12 +617,40 @@ class Plan:
                 continue
             for rank, form in enumerate(forms):
                 if self.spares.available(cluster, [kind for kind, _ in form]):
-                    cost = distance(place, point) + 5.0 * rank
+                    cost = distance(place, point) + EXTRA_CELL_COST * (len(form) - 1) + 0.1 * rank
                     if best is None or cost < best[0]:
                         best = (cost, cluster, form)
         if best is None:
             raise PlanError(f"no spare cluster holds {forms[0][0][0]}")
-        return best[1], best[2]
+        return best[1], best[2], best[0]
+
+    # COUNT_STOP's two polarities: the loads of each are grouped by place,
+    # and each group gets a driver of its own on the trunk
+    def fanout(self, trunk, trunk_place, report):
+        drivers = {
+            "CS": [[("inv", {"A": "T", "Y": "out"})], [("nand2", {"A": "T", "B": "HI", "Y": "out"})],
+                   [("nor2", {"A": "T", "Y": "out"})]],
+            "RUN": [[("buf", {"A": "T", "Y": "out"})]],
+        }
+        for role in ("CS", "RUN"):
+            loads = [(cell, pin, self.design.place(cell)) for cell, pin, wanted in self.pending if wanted == role]
+            groups = []
+            while loads:
+                loads.sort(key=lambda load: -distance(load[2], trunk_place))
+                seed = loads[0][2]
+                group = [load for load in loads if distance(load[2], seed) <= GROUP_RADIUS][:GROUP_SIZE]
+                loads = [load for load in loads if load not in group]
+                groups.append(group)
+            for index, group in enumerate(groups):
+                point = centroid([place for _, _, place in group])
+                cluster, form, _ = self.nearest(point, drivers[role])
+                name = "eco_count_stop" if role == "CS" else "eco_count_run"
+                net = self.new_net(f"{name}_{index}")
+                names = self.place_cells(f"{name}_{index}", form, cluster, {"T": trunk, "out": net})
+                for cell, pin, _ in group:
+                    self.connect(cell, pin, net)
+                report.append(f"{net}: {' '.join(names)} in {cluster} drives {len(group)} loads "
+                              f"around ({point[0]:.1f}, {point[1]:.1f})")
 
 
 def main():
@@ -566,32 +667,38 @@ def main():
     random.seed(1)
     try:
         design = Netlist(args.netlist, args.lef, args.liberty, args.def_path)
-        gated, reset_net = event_nets(design, report)
+        event_edge(design, report)
         interface = interface_nets(design)
         spares = Spares(design)
         plan = Plan(design, spares)
-        reset_copies = design.copies(reset_net)
+        reset_copies = design.copies(design.pin_net(design.instance(RESET), "QN"))
+        run, stop = "@RUN", "@CS"
 
-        # COUNT_STOP: spare flops with the hold and the reset as terms of D,
-        # D = enable ? (data & !reset) : count_stop, from each flop's QN
+        # COUNT_STOP: a spare flop with the hold and the reset as terms of D,
+        # D = enable ? (data & !reset) : count_stop, from the flop's QN
         control_gate = design.instance(CONTROL_GATE)
         enable = design.pin_net(control_gate, "ENA")
         anchor = design.place(control_gate)
+        stop_flop = spares.core_flop(anchor, away=COUNTER_AREA)
+        stop_place = design.place(stop_flop)
+        stop_root = design.pin_net(stop_flop, "QN")
         data_copies = design.copies(design.pin_net(design.instance(WRITE_DATA), "QN"))
-        data = nearest_copy(design, data_copies, True, anchor)
-        reset_n = nearest_copy(design, reset_copies, False, anchor)
-        # The copies lie far apart, so the enable and the data are driven
-        # from a gate cluster's strong cells and the enable itself is
-        # buffered.
-        data_n = plan.new_net("eco_count_stop_data_n")
-        enable_copy = plan.new_net("eco_control_enable")
-        enable_n = plan.new_net("eco_control_enable_n")
-        cluster, form = plan.nearest(anchor, [[("nand2", {"A": "DATA", "B": "RESET_N", "Y": "DATA_N"}),
-                                               ("buf", {"A": "EN", "Y": "EN_B"}),
-                                               ("inv", {"A": "EN_B", "Y": "EN_N"})]], kinds="gate")
-        plan.place_cells("count_stop_next", form, cluster, {"DATA": data, "RESET_N": reset_n, "DATA_N": data_n,
-                                                            "EN": enable, "EN_B": enable_copy, "EN_N": enable_n})
-        run, stop = "@RUN", "@CS"
+        data = nearest_copy(design, data_copies, True, stop_place)
+        reset_n = nearest_copy(design, reset_copies, False, stop_place)
+        nets = {"DATA": data, "RESET_N": reset_n, "EN": enable, "ROOT": stop_root,
+                "DATA_N": plan.new_net("eco_count_stop_data_n"), "EN_N": plan.new_net("eco_control_enable_n"),
+                "NEXT": plan.new_net("eco_count_stop_next")}
+        cluster, form, _ = plan.nearest(stop_place, [[
+            ("nand2", {"A": "DATA", "B": "RESET_N", "Y": "DATA_N"}), ("inv", {"A": "EN", "Y": "EN_N"}),
+            ("aoi22", {"A1": "EN", "A2": "DATA_N", "B1": "EN_N", "B2": "ROOT", "Y": "NEXT"})]])
+        plan.place_cells("count_stop", form, cluster, nets)
+        plan.connect(stop_flop, "D", nets["NEXT"])
+        plan.lines.append(f"eco_plan_flop {stop_flop} count_stop")
+        trunk = plan.new_net("eco_count_run_trunk")
+        cluster, form, _ = plan.nearest(stop_place, [[("buf", {"A": "ROOT", "Y": "TRUNK"})]], kinds="gate")
+        plan.place_cells("count_stop_trunk", form, cluster, {"ROOT": stop_root, "TRUNK": trunk})
+        trunk_place = spares.cluster_place[cluster]
+        report.append(f"count_stop {stop_flop}, data {data}, reset_n {reset_n}, enable {enable}, trunk in {cluster}")
 
         # read-back: a second spare flop loaded at every access, ORed into bit
         # 1 of the read data after its register
@@ -600,77 +707,98 @@ def main():
         back_flop = spares.core_flop(read_place)
         back_place = design.place(back_flop)
         back_n = design.pin_net(back_flop, "QN")
-        access = min(interface["access"], key=lambda n: distance(design.net_place(n), back_place))
-        access_n = min(interface["access_n"], key=lambda n: distance(design.net_place(n), back_place))
-        select = min(interface["select"], key=lambda n: distance(design.net_place(n), back_place))
-        near = sorted(spares.cluster_place, key=lambda c: distance(spares.cluster_place[c], back_place))
-        cluster = next(c for c in near if spares.available(c, ["aoi22", "nand2"]))
+
+        def near_back(label):
+            return min(interface[label], key=lambda n: distance(design.net_place(n), back_place))
+
+        nets = {"SEL": near_back("select"), "ACC": near_back("access"), "ACC_N": near_back("access_n"),
+                "CS": stop, "BACK_N": back_n, "VN": plan.new_net("eco_read_count_stop_value_n"),
+                "NEXT": plan.new_net("eco_read_count_stop_next")}
+        cluster, form, _ = plan.nearest(back_place, [[
+            ("nand2", {"A": "SEL", "B": "CS", "Y": "VN"}),
+            ("aoi22", {"A1": "ACC", "A2": "VN", "B1": "ACC_N", "B2": "BACK_N", "Y": "NEXT"})]])
+        plan.place_cells("read_count_stop", form, cluster, nets)
+        plan.connect(back_flop, "D", nets["NEXT"])
         plan.lines.append(f"eco_plan_flop {back_flop} read_count_stop")
-        back_next = plan.new_net("eco_read_count_stop_next")
-        value_n = plan.new_net("eco_read_count_stop_value_n")
-        plan.place_cells("read_count_stop_next", [("nand2", {"A": "SEL", "B": "CS", "Y": "VN"}),
-                                                  ("aoi22", {"A1": "ACC", "A2": "VN", "B1": "ACC_N", "B2": "BACK_N",
-                                                             "Y": "NEXT"})],
-                         cluster, {"SEL": select, "CS": stop, "VN": value_n, "ACC": access, "ACC_N": access_n,
-                                   "BACK_N": back_n, "NEXT": back_next})
-        plan.connect(back_flop, "D", back_next)
         read_n = design.pin_net(read_flop, "QN")
-        apb_flop = design.instance(APB_READ_DATA)
-        apb_d = design.pin_net(apb_flop, "D")
+        apb_d = design.pin_net(design.instance(APB_READ_DATA), "D")
         apb_loads = [(load, pin) for load, pin in design.loads[read_n]
                      if design.combinational(load) and apb_d in design.insts[load][1].values()]
         if len(apb_loads) != 1:
             raise PlanError(f"{len(apb_loads)} loads of {read_n} feed {APB_READ_DATA}/D, not one")
         joined = plan.new_net("eco_read_data_1_n")
-        cluster, names, cost, _ = plan.gate("read_data_1", "and", design.place(apb_loads[0][0]), read_place,
-                                         {"N": read_n, "RUN": back_n, "out": joined})
+        cluster, form, _ = plan.nearest(design.place(apb_loads[0][0]), [
+            [("ao22", {"A1": "N", "A2": "BACK_N", "Y": "out"})],
+            [("nand2", {"A": "N", "B": "BACK_N", "Y": "mid"}), ("inv", {"A": "mid", "Y": "out"})]])
+        nets = {"N": read_n, "BACK_N": back_n, "out": joined}
+        if len(form) > 1:
+            nets["mid"] = plan.new_net("eco_read_data_1")
+        names = plan.place_cells("read_data_1", form, cluster, nets)
         plan.move(apb_loads[0][0], apb_loads[0][1], read_n, joined)
-        report.append(f"read-back {back_flop}, joined by {' '.join(names)} in {cluster} (detour {cost:.1f} um)")
-        report.append(f"count_stop from data {data}, reset_n {reset_n}, enable {enable}")
+        report.append(f"read-back {back_flop}, joined to {apb_loads[0][0]}/{apb_loads[0][1]} by {' '.join(names)}")
 
-        # event nets held at their idle value
-        # A net that is the inverse of another such net takes the middle net
-        # of the other's two cells, which is its own held value.
-        inverse_of = {}
-        gated_nets = {entry["net"] for entry in gated}
-        for entry in gated:
-            driver = design.driver.get(entry["net"], (None, None))[0]
-            if driver and design.master(driver).startswith("INV"):
-                source = design.pin_net(driver, "A")
-                if source in gated_nets:
-                    inverse_of[entry["net"]] = source
-        gated.sort(key=lambda entry: entry["net"] in inverse_of)
-        middle = {}
-        rows = []
+        # each counter's clock-gate enable held shut while COUNT_STOP is 1,
+        # unless the counter is written or the core is reset
+        # The enable that loses most by waiting for its best cluster takes it
+        # first, so that no enable is left with a far one.
+        enables = {}
+        for gate in design.matching(COUNTER_GATE, 40):
+            thread, counter = (int(index) for index in re.findall(r"\[(\d)\]", gate)[:2])
+            if counter not in ENABLE_COUNTERS:
+                continue
+            point = design.place(gate)
+            enable_net = design.pin_net(gate, "ENA")
+            if len(design.loads[enable_net]) != 1:
+                raise PlanError(f"enable {enable_net} of {gate} has other loads")
+            driver = design.driver[enable_net][0]
+            have = {"E": enable_net, "RUN": run, "CS": stop}
+            if design.master(driver).startswith("INV"):
+                have["EN"] = design.pin_net(driver, "A")
+            for role, key in (("OPEN", "open"), ("OPEN_N", "open_n")):
+                candidates = interface[(key, thread, counter)]
+                if candidates:
+                    have[role] = min(candidates, key=lambda n: distance(design.net_place(n), point))
+            forms = [form for needs, form in ENABLE_FORMS if needs <= set(have)]
+            enables[gate] = (thread, counter, point, enable_net, have, forms)
+        while enables:
+            regrets = []
+            for gate, (thread, counter, point, enable_net, have, forms) in enables.items():
+                costs = sorted(plan.costs(point, forms))
+                if not costs:
+                    raise PlanError(f"no spare cluster can hold the enable of {gate}")
+                second = costs[1][0] if len(costs) > 1 else costs[0][0] + 1000.0
+                regrets.append((second - costs[0][0], gate, costs[0]))
+            _, gate, (cost, cluster, form) = max(regrets)
+            thread, counter, point, enable_net, have, forms = enables.pop(gate)
+            label = f"enable_{thread}_{counter}"
+            held = plan.new_net(f"eco_{label}")
+            nets = dict(have, out=held)
+            if any("mid" in pins.values() for _, pins in form):
+                nets["mid"] = plan.new_net(f"eco_{label}_mid")
+            if any("mid2" in pins.values() for _, pins in form):
+                nets["mid2"] = plan.new_net(f"eco_{label}_mid2")
+            names = plan.place_cells(label, form, cluster, nets)
+            plan.move(gate, "ENA", enable_net, held)
+            report.append(f"{label} {gate} enable {enable_net} open {have.get('OPEN', '-')} "
+                          f"open_n {have.get('OPEN_N', '-')}: {' '.join(names)} in {cluster} ({cost:.1f} um)")
+        # flush and stall events held at the nets where they enter the
+        # counters' logic, on their paths to the enables alone
+        gated = held_event_nets(design, ("flush", "blocked"), report)
         for index, entry in enumerate(gated):
             net = entry["net"]
-            if net in inverse_of:
-                held = middle[inverse_of[net]]
-                for load, pin in entry["loads"]:
-                    plan.move(load, pin, net, held)
-                rows.append(f"event_{index:02d} {net} {'/'.join(entry['kinds'])} idle {entry['idle']} "
-                            f"{len(entry['loads'])} loads take {held}, the inverse of {inverse_of[net]} held")
-                continue
-            points = [design.place(load) for load, _ in entry["loads"]]
-            point = centroid(points)
-            source_point = design.net_place(net)
+            point = centroid([design.place(load) for load, _ in entry["loads"]])
             label = f"event_{index:02d}"
-            out = plan.new_net(f"eco_held_{index:02d}")
-            nets = {"N": net, "RUN": run, "CS": stop, "out": out}
+            nets = {"N": net, "RUN": run, "CS": stop, "out": plan.new_net(f"eco_held_{index:02d}")}
             operation = {"low": "and", "high": "or"}.get(entry["idle"], "mux")
             if operation == "mux":
                 nets["R"] = nearest_copy(design, reset_copies, entry["idle"] == "reset", point)
-            two_cells = net in inverse_of.values()
-            cluster, names, cost, mid = plan.gate(label, operation, point, source_point, nets, two_cells)
-            middle[net] = mid
+            cluster, names, cost, _ = plan.gate(label, operation, point, design.net_place(net), nets, COUNTER_AREA)
             for load, pin in entry["loads"]:
-                plan.move(load, pin, net, out)
-            rows.append(f"loads {label} " + " ".join(f"{load}/{pin}" for load, pin in entry["loads"]))
-            rows.append(f"{label} {net} {'/'.join(entry['kinds'])} idle {entry['idle']} {len(entry['loads'])} loads "
-                        f"at ({point[0]:.1f}, {point[1]:.1f}) {operation} {cluster} {' '.join(names)} "
-                        f"detour {cost:.1f} um")
-        report.extend(rows)
-        plan.clones(enable_copy, enable_n, data_n, report)
+                plan.move(load, pin, net, nets["out"])
+            report.append(f"{label} {net} {'/'.join(entry['kinds'])} idle {entry['idle']} {len(entry['loads'])} "
+                          f"loads at ({point[0]:.1f}, {point[1]:.1f}) {operation} {cluster} {' '.join(names)} "
+                          f"cost {cost:.1f} um")
+        plan.fanout(trunk, trunk_place, report)
     except (PlanError, NetlistError, OSError, KeyError) as error:
         print(f"FAIL plan: {error}")
         return 1
@@ -685,7 +813,7 @@ def main():
         for cell, master, label in plan.cells:
             x, y = design.place(cell)
             out.write(f"spare {cell} {master} {x:.3f} {y:.3f} {label}\n")
-    print("\n".join(report[:3]))
+    print("\n".join(report[:4]))
     print(f"spares taken {len(spares.taken)}, nets added {len(plan.nets)}")
     return 0
 
