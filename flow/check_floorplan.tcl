@@ -351,8 +351,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[lsearch $layer_order [[$shape getTechLayer] getName]] > 6} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      if {[lsearch $layer_order [[$decoder getLayer] getName]] > 6} {
         incr wire_faults
         break
       }

@@ -141,7 +141,6 @@ proc eco_plan_flop {cell role} {
 }
 
 # the change
-global_route -start_incremental
 source $::env(ECO_PLAN)
 foreach object [lsort -unique $held] {
   $object setDoNotTouch 1
@@ -162,7 +161,8 @@ foreach cell $taken {
   }
 }
 
-# wires of every touched net are laid again, and no other
+# wires of every touched net are laid again by flow/route_touched.tcl, which
+# holds every other wire
 set cleared 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -174,27 +174,6 @@ puts "wires cleared on $cleared nets"
 set file [open $results/touched_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
-global_route -end_incremental
-
-detailed_route -output_drc $results/eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-global_connect
 check_placement -verbose
 eco_report_changes $results/eco_changes.rpt
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog -remove_cells $physical_only $results/final.v
-
-extract_to $results/final.spef
-report_stage $results/final
-report_clock_sinks $results/final_clock.rpt
-report_macro_hold $results/final_macro_hold.rpt
+write_def $results/edited.def

@@ -22,6 +22,18 @@ def changed_cells(path):
     return cells
 
 
+# spares that a change by metal alone took, from its list
+def taken_cells(path):
+    cells = set()
+    for line in open(path):
+        if line.startswith("#") or line.startswith("instance,"):
+            continue
+        cells.add(line.split(",")[0])
+    if not cells:
+        sys.exit(f"{path} lists no taken spare")
+    return cells
+
+
 # wires of the nets that touch the given cells
 def net_wires(path, cells, scale=1000.0):
     wires = collections.defaultdict(list)
@@ -64,14 +76,17 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the cells and wires that a change added.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--changes", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--changes")
+    source.add_argument("--taken")
+    parser.add_argument("--base", default="1.1")
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=1600)
     args = parser.parse_args()
 
     sizes, _ = picture.read_lef(args.lef)
     die, components, _, _, _ = picture.read_def(args.def_file)
-    added = changed_cells(args.changes)
+    added = changed_cells(args.changes) if args.changes else taken_cells(args.taken)
     missing = sorted(added - set(components))
     if missing:
         sys.exit(f"added cells not in the layout: {', '.join(missing[:5])}")
@@ -102,7 +117,8 @@ def main():
         for points in paths:
             shapes.insert(db.DPath([db.DPoint(x, y) for x, y in points], 0.0))
 
-    entries = [(macro_layer, "SRAM macros"), (cell_layer, "release 1.1 cells"), (new_layer, f"{len(added)} new cells")]
+    new_label = f"{len(added)} new cells" if args.changes else f"{len(added)} taken spares"
+    entries = [(macro_layer, "SRAM macros"), (cell_layer, f"release {args.base} cells"), (new_layer, new_label)]
     entries += [(metal_layer[metal], metal) for metal in picture.METALS if metal in wires]
     text_layer, bottom = picture.add_legend(layout, top, die, entries, 4)
     styles = [(die_layer, "#ffffff", "#000000", 1, 1), (cell_layer, "#e4e4e4", "#e4e4e4", 1, 0),
