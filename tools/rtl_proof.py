@@ -11,6 +11,7 @@ CELL = re.compile(r"^\s*\\(\$\w+)\s+(?:#\((.*?)\)\s*)?(\S+)\s*\((.*?)\);", re.M 
 DECLARATION = re.compile(r"^\s*(?:wire|reg|input|output|inout)\s+(?:signed\s+)?(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;",
                          re.M)
 LOG_LINE = re.compile(r"^\[[\d\-: .]+\] \[(\w+)\] \[eqcheck\] (.*)$")
+PROGRESS = re.compile(r"^eqcheck: the search is at work, \d+ s of \d+$")
 SHOWN = 4
 
 
@@ -83,7 +84,7 @@ def read_run(folder):
         raise ProofError(f"exit status '{status}' cannot be read")
     verdicts = []
     for number, line in enumerate(output_file.read_text().splitlines(), 1):
-        if not line.strip():
+        if not line.strip() or PROGRESS.match(line):
             continue
         match = LOG_LINE.match(line)
         if not match:
