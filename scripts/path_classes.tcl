@@ -139,3 +139,77 @@ if {[llength [lsearch -all -regexp [dict keys $register_names] {^u_regs\.full_re
     class "shift, link out of FULL_READ" -from {flops {^u_regs\.full_read}} -to {scan_pins}
   }
 }
+
+# release 1.5's change, only when asked for
+# CHECK_CHANGE_CLASSES=1 adds the classes of COUNT_STOP. The changed layout is
+# told by its eco_count_* nets. On release 1.4's base, which has no COUNT_STOP,
+# the control clock gate and FULL_READ's flop stand in for its input and
+# read_data[1] for its read-back, and it has no fan-out class.
+set change_classes ""
+if {[info exists ::env(CHECK_CHANGE_CLASSES)]} {
+  set change_classes $::env(CHECK_CHANGE_CLASSES)
+}
+if {$change_classes ni {"" 0 1}} {
+  error "CHECK_CHANGE_CLASSES must be 0 or 1, not $change_classes"
+}
+
+proc gate_enables {pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp $pattern [$inst getName]]} {
+      lappend found {*}[get_pins -of_objects [sta::find_instance [$inst getName]] -filter "lib_pin_name == ENA"]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "[llength $found] clock gate enables match $pattern, not $count"
+  }
+  return $found
+}
+
+# the spare flop whose D pin is on a net of the change
+proc spare_flop {net_name} {
+  set found {}
+  set net [get_nets -quiet $net_name]
+  if {$net ne ""} {
+    foreach pin [get_pins -quiet -of_objects $net -filter "lib_pin_name == D"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match SDFH* [get_property $cell ref_name]]} {
+        lappend found $cell
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] SDFH flops have their D pin on $net_name, not one"
+  }
+  return $found
+}
+
+proc spare_data_pin {net_name} {
+  get_pins -of_objects [spare_flop $net_name] -filter "lib_pin_name == D"
+}
+
+if {$change_classes eq "1" && $mode eq "func"} {
+  set changed [expr {[llength [get_nets -quiet eco_count_*]] > 0}]
+  puts "change classes on [expr {$changed ? {the changed layout} : {the base, with stand-ins for COUNT_STOP}}]"
+
+  class "events into counters" \
+    -from {flops {^(u_pack\.dispatch_valid|flush|u_credit\.flag)\[}} \
+    -to {data_pins {^u_regs\.g_thread\[\d\]\.g_counter\[\d\]\.value\[}}
+  class "counter clock-gate enables" \
+    -to {gate_enables {^u_regs\.g_thread\\?\[\d\\?\]\.g_counter\\?\[\d\\?\]\.u_gate\.u_cell$} 40}
+  if {$changed} {
+    class "into COUNT_STOP" -to {spare_data_pin eco_count_stop_next}
+    class "COUNT_STOP read-back in" -to {spare_data_pin eco_read_count_stop_next}
+    class "COUNT_STOP read-back out" -setup_only \
+      -from {spare_flop eco_read_count_stop_next} \
+      -to {data_pins {^u_apb_slave\.prdata\[1\]}}
+    class "COUNT_STOP fan-out" -from {spare_flop eco_count_stop_next}
+  } else {
+    class "into COUNT_STOP" \
+      -to {concat [gate_enables {^u_regs\.u_control_gate\.u_cell$} 1] [data_pins {^u_regs\.full_read}]}
+    class "COUNT_STOP read-back in" -to {data_pins {^u_regs\.read_data\[1\]}}
+    class "COUNT_STOP read-back out" -setup_only \
+      -from {flops {^u_regs\.read_data\[1\]}} \
+      -to {data_pins {^u_apb_slave\.prdata\[1\]}}
+  }
+}

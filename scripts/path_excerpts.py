@@ -9,8 +9,9 @@ CLASSES = [
     "macro_data_into_rotators", "c_compaction", "x_packing", "f_accept_and_free_rows",
     "fetch_in", "fetch_ready_out", "credit_and_flush_in", "dispatch_out", "apb_in", "apb_out",
     "apb_to_core_crossing", "core_to_apb_crossing", "flop_to_macro", "macro_to_flop", "read_clock_gate_enables",
-    "full_read_fan_out", "shift_any_path", "shift_scan_inputs", "shift_link_into_full_read",
-    "shift_link_out_of_full_read",
+    "full_read_fan_out", "events_into_counters", "counter_clock_gate_enables", "into_count_stop",
+    "count_stop_read_back_in", "count_stop_read_back_out", "count_stop_fan_out", "shift_any_path",
+    "shift_scan_inputs", "shift_link_into_full_read", "shift_link_out_of_full_read",
 ]
 RUNS = [("func", "ss"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
 KEPT_DATA = 3
