@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
+import itertools
 import re
 import sys
 
@@ -29,6 +31,18 @@ CLUSTERS.update({f"a{index}": ("full", "apb_clk") for index in range(2)})
 CLUSTERS.update({f"c{index}": ("gate", None) for index in range(8)})
 CLUSTERS.update({f"r{index}": ("gate", None) for index in range(2)})
 CLUSTERS.update({f"t{index}": ("gate", None) for index in range(4)})
+
+# functions of the spare gates, to find inputs that a use leaves without effect
+FUNCTIONS = {
+    "nand2": lambda p: not (p["A"] and p["B"]),
+    "nor2": lambda p: not (p["A"] or p["B"]),
+    "inv": lambda p: not p["A"],
+    "buf": lambda p: p["A"],
+    "xor2": lambda p: p["A"] != p["B"],
+    "aoi22": lambda p: not (p["A1"] and p["A2"] or p["B1"] and p["B2"]),
+    "oai22": lambda p: not ((p["A1"] or p["A2"]) and (p["B1"] or p["B2"])),
+    "ao22": lambda p: p["A1"] and p["A2"] or p["B1"] and p["B2"],
+}
 
 GATE_KINDS = ["nand2", "nor2", "inv", "buf", "xor2", "aoi22", "oai22", "ao22", "tielo", "tiehi"]
 CHANNEL_KINDS = ["nand2", "nor2", "inv", "buf", "ao22"]
@@ -230,6 +244,29 @@ def ends_with(path, word):
         raise InputError(f"{path} does not end with {word}")
 
 
+# spares that a change took, with their use
+def read_used(path):
+    used = {}
+    try:
+        with open(path, newline="") as used_file:
+            lines = [line for line in used_file if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error}") from None
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != ["instance", "cell", "use"]:
+        raise InputError(f"{path} does not start with the columns instance,cell,use")
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != 3 or not all(row):
+            raise InputError(f"{path} row {number} is not an instance, a cell and a use")
+        name, cell, use = row
+        if name in used:
+            raise InputError(f"{path} lists {name} twice")
+        used[name] = (cell, use)
+    if not used:
+        raise InputError(f"{path} lists no spare")
+    return used
+
+
 class Layout:
     def __init__(self, def_path, netlist_path, lef_paths):
         self.masters, self.sites = read_lef(lef_paths)
@@ -366,7 +403,59 @@ def even(steps, instances):
     return sum(inverts(instances[name][0]) for name in steps) % 2 == 0
 
 
-def check_cluster(layout, cluster, on_chain, links, chain_clocks):
+def is_tie(master):
+    return master.startswith(("TIELO", "TIEHI"))
+
+
+# A taken gate keeps on its cluster's ties only inputs that its use needs
+# held, and each input off the ties must be able to change its output.
+def check_used_gate(layout, name, cell, use, ties):
+    faults = []
+    master, pins = layout.instances[name]
+    tied = {}
+    signals = []
+    outputs = []
+    for pin, direction in layout.masters[master]["pins"].items():
+        net = pins.get(pin)
+        if direction == "output":
+            outputs.append((pin, net))
+        elif direction != "input":
+            continue
+        elif not net:
+            faults.append(f"{name} {pin} is floating")
+        elif net in ties:
+            tied[pin] = ties[net]
+        elif net not in layout.drivers:
+            faults.append(f"{name} {pin} is on net {net}, which nothing drives")
+        elif layout.drivers[net][0] != "port" and is_tie(layout.instances[layout.drivers[net][0]][0]):
+            faults.append(f"{name} {pin} is on the tie {' '.join(layout.drivers[net])} of another cluster")
+        else:
+            signals.append(pin)
+
+    if not signals:
+        faults.append(f"{name} is taken for {use} and has no input off the ties")
+    elif cell not in FUNCTIONS:
+        faults.append(f"{name} is taken for {use} and the check knows no function for a {cell}")
+    elif not faults:
+        for pin in signals:
+            others = [other for other in signals if other != pin]
+            changes = False
+            for values in itertools.product((False, True), repeat=len(others)):
+                inputs = dict(tied, **dict(zip(others, values)))
+                if FUNCTIONS[cell](dict(inputs, **{pin: False})) != FUNCTIONS[cell](dict(inputs, **{pin: True})):
+                    changes = True
+                    break
+            if not changes:
+                held = ", ".join(f"{other} {'high' if value else 'low'}" for other, value in sorted(tied.items()))
+                faults.append(f"{name} {pin} cannot change its output with {held or 'no input'} on the ties")
+
+    for pin, net in outputs:
+        if not net or not layout.loads.get(net):
+            faults.append(f"{name} is taken for {use} and {pin} drives nothing")
+    return faults
+
+
+def check_cluster(layout, cluster, on_chain, links, chain_clocks, used=None):
     kind, clock = CLUSTERS[cluster]
     spares = layout.spares
     instances = layout.instances
@@ -399,9 +488,16 @@ def check_cluster(layout, cluster, on_chain, links, chain_clocks):
     tie_net = instances[tie][1].get("L") if tie in instances else None
     if tie in instances and not tie_net:
         faults.append(f"{tie} drives no net")
-    inputs = tied = outputs = free = 0
+    high = f"spare_{cluster}_tiehi_0"
+    ties = {net: value for net, value in ((tie_net, False), (instances.get(high, ("", {}))[1].get("H"), True)) if net}
+    inputs = tied = outputs = free = taken = 0
     for name, (cell, master) in expected.items():
         if name not in instances or cell == "tielo":
+            continue
+        if used is not None and name in used:
+            taken += 1
+            if cell != "sdfh":
+                faults += check_used_gate(layout, name, cell, used[name][1], ties)
             continue
         pins = instances[name][1]
         for pin, direction in layout.masters[instances[name][0]]["pins"].items():
@@ -420,8 +516,13 @@ def check_cluster(layout, cluster, on_chain, links, chain_clocks):
                     tied += 1
             elif direction == "output":
                 outputs += 1
-                if net and layout.loads.get(net):
-                    faults.append(f"{name} {pin} drives {' '.join(layout.loads[net][0])}")
+                loads = layout.loads.get(net, []) if net else []
+                # a tie-high may hold inputs of the cluster's taken spares
+                if cell == "tiehi" and used is not None and loads and all(
+                        load in used and load.startswith(f"spare_{cluster}_") for load, _ in loads):
+                    loads = []
+                if loads:
+                    faults.append(f"{name} {pin} drives {' '.join(loads[0])}")
                 else:
                     free += 1
     for name, pin in sorted(layout.loads.get(tie_net, [])) if tie_net else []:
@@ -436,6 +537,17 @@ def check_cluster(layout, cluster, on_chain, links, chain_clocks):
         if name not in instances:
             continue
         pins = instances[name][1]
+        use = used[name][1] if used is not None and name in used else None
+        if use is not None:
+            data = pins.get("D")
+            driver = layout.drivers.get(data, ("nothing", ""))
+            if not data:
+                faults.append(f"{name} D is floating")
+            elif data in ties or driver[0] != "port" and driver[0] in instances and is_tie(instances[driver[0]][0]):
+                faults.append(f"{name} is taken for {use} and D is on the tie {' '.join(driver)}")
+            elif driver[0] == "nothing":
+                faults.append(f"{name} D is on net {data}, which nothing drives")
+
         driver, pin, steps = layout.source(pins.get("SE"), buffer_or_inverter)
         if driver != "port" or pin != "scan_en" or not even(steps, instances):
             faults.append(f"{name} SE does not take scan_en through buffers and inverter pairs")
@@ -469,14 +581,20 @@ def check_cluster(layout, cluster, on_chain, links, chain_clocks):
             faults.append(f"{name} SI is not fed by {' '.join(previous)} through buffers and inverter pairs")
         loads = layout.sinks(pins.get("QN"), buffer_or_inverter)
         following = ("port", f"scan_out[{chain}]") if position == length - 1 else (links[chain, position + 1], "SI")
-        if [load[:2] for load in loads] != [following] or loads[0][2] % 2:
+        if use is not None:
+            links_on = [load for load in loads if load[:2] == following]
+            if len(links_on) != 1 or links_on[0][2] % 2:
+                faults.append(f"{name} QN does not drive {' '.join(following)} through buffers and inverter pairs")
+            elif len(loads) == 1:
+                faults.append(f"{name} is taken for {use} and QN drives only {' '.join(following)}")
+        elif [load[:2] for load in loads] != [following] or loads[0][2] % 2:
             faults.append(f"{name} QN drives {', '.join(' '.join(load[:2]) for load in loads) or 'nothing'}, "
                           f"not {' '.join(following)} alone")
 
     placed = [spares[name]["centre"] for name in expected if name in spares and spares[name]["centre"]]
     centre = [sum(point[axis] for point in placed) / len(placed) / layout.units for axis in (0, 1)] if placed else None
     row = {"cells": f"{present}/{len(expected)}", "tied": f"{tied}/{inputs}", "free": f"{free}/{outputs}",
-           "centre": centre, "chains": " ".join(places) or "-"}
+           "taken": str(taken), "centre": centre, "chains": " ".join(places) or "-"}
     return row, faults, flop_clocks
 
 
@@ -485,9 +603,11 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="CSV of the spares that a change took (instance,cell,use)")
     options = parser.parse_args()
 
     try:
+        used = read_used(options.used) if options.used else None
         layout = Layout(options.def_path, options.netlist, options.lef)
         band = read_band(layout.design, layout.masters)
         points = row_points(layout.design, layout.sites)
@@ -508,21 +628,33 @@ def main():
     for name in sorted({name for name in layout.instances if name.startswith("spare_")} - set(spares)):
         faults.append(f"{name} is in the netlist and not in the DEF")
 
+    # listed spares
+    for name, (cell, use) in sorted((used or {}).items()):
+        match = SPARE_NAME.fullmatch(name)
+        if name not in spares or name not in layout.instances:
+            faults.append(f"{name} is taken for {use} and is no spare of the layout")
+        elif layout.instances[name][0] != cell:
+            faults.append(f"{name} is taken for {use} as a {cell} and is a {layout.instances[name][0]}")
+        elif match and match.group(2) in ("tielo", "tiehi"):
+            faults.append(f"{name} is a tie cell and is listed as taken for {use}")
+
     # clusters
     links = {place[:2]: name for name, place in on_chain.items()}
     chain_clocks = {}
     for name, (chain, position, length) in on_chain.items():
         chain_clocks.setdefault(chain, set()).add(layout.clock_of(layout.instances[name][1].get("CLK")))
     flop_clocks = {}
-    print(f"{'cluster':<8}{'kind':<6}{'clock':<10}{'cells':>6}{'tied':>7}{'free':>7}{'x um':>9}{'y um':>8}"
+    taken_head = f"{'taken':>7}" if used is not None else ""
+    print(f"{'cluster':<8}{'kind':<6}{'clock':<10}{'cells':>6}{'tied':>7}{'free':>7}{taken_head}{'x um':>9}{'y um':>8}"
           f"  {'chain.position':<16}result")
     for cluster, (kind, clock) in CLUSTERS.items():
-        row, found, clocks = check_cluster(layout, cluster, on_chain, links, chain_clocks)
+        row, found, clocks = check_cluster(layout, cluster, on_chain, links, chain_clocks, used)
         faults += [f"{cluster}: {fault}" for fault in found]
         flop_clocks.update(clocks)
         x, y = (f"{value:.2f}" for value in row["centre"]) if row["centre"] else ("-", "-")
-        print(f"{cluster:<8}{kind:<6}{clock or '-':<10}{row['cells']:>6}{row['tied']:>7}{row['free']:>7}{x:>9}{y:>8}"
-              f"  {row['chains']:<16}{'FAIL' if found else 'PASS'}")
+        taken = f"{row['taken']:>7}" if used is not None else ""
+        print(f"{cluster:<8}{kind:<6}{clock or '-':<10}{row['cells']:>6}{row['tied']:>7}{row['free']:>7}{taken}"
+              f"{x:>9}{y:>8}  {row['chains']:<16}{'FAIL' if found else 'PASS'}")
 
     for chain, problem in sorted(chain_problems.items()):
         faults.append(f"chain {chain} {problem}")
@@ -538,17 +670,24 @@ def main():
     west, east = band["apb"]
     regions.append(("apb", above[(above[:, 0] > west) & (above[:, 0] < east)], [("sdfh", "apb_clk")]))
 
+    # The reach of the spares that a change left free is reported without a
+    # bound, since the taken ones leave gaps in the array by design.
     print()
     print(f"band lower edge {bottom / units:.3f} um, {len(band['channels'])} lane pin channels, "
           f"APB area {west / units:.3f} to {east / units:.3f} um")
+    if used is not None:
+        print(f"reach of the {len(set(spares) - set(used))} spares left free, with no bound")
     print(f"{'region':<11}{'kind':<15}{'sites':>8}{'spares':>8}{'reach um':>10}{'worst at x y um':>18}  result")
     for region, inside, kinds in regions:
         for kind, clock in kinds:
             places = [spare["centre"] for name, spare in spares.items() if spare["centre"]
                       and SPARE_NAME.fullmatch(name) and SPARE_NAME.fullmatch(name).group(2) == kind
-                      and (clock is None or flop_clocks.get(name) == clock)]
+                      and (clock is None or flop_clocks.get(name) == clock) and (used is None or name not in used)]
             found = reach(inside, places)
             label = kind if clock is None else f"{kind} {clock}"
+            if used is not None and len(inside) and not places:
+                print(f"{region:<11}{label:<15}{len(inside):>8}{0:>8}{'none left':>10}{'-':>18}  no bound")
+                continue
             if found is None:
                 faults.append(f"reach of {label} in {region} cannot be measured "
                               f"({len(inside)} sites, {len(places)} spares)")
@@ -556,6 +695,10 @@ def main():
                 continue
             distance, (x, y) = found
             distance /= units
+            if used is not None:
+                print(f"{region:<11}{label:<15}{len(inside):>8}{len(places):>8}{distance:>10.2f}"
+                      f"{f'{x / units:.2f} {y / units:.2f}':>18}  no bound")
+                continue
             if distance > LIMIT:
                 faults.append(f"reach of {label} in {region} is {distance:.2f} um at {x / units:.2f} {y / units:.2f}")
             print(f"{region:<11}{label:<15}{len(inside):>8}{len(places):>8}{distance:>10.2f}"
@@ -573,6 +716,12 @@ def main():
     print(f"{'PASS' if ok else 'FAIL'} clusters {len(clusters)} of 48: "
           + ", ".join(f"{counts[letter]} {letter}" for letter in "sacrt")
           + f"; {len(spares)} spare cells, {len(on_chain)} flops on {chain_count} chains")
+
+    if used is not None:
+        wrong = {fault.split(": ", 1)[-1].split()[0] for fault in faults} & set(used)
+        flops = len([name for name in used if name in layout.instances and "_sdfh_" in name])
+        print(f"{'FAIL' if wrong else 'PASS'} taken {len(used) - len(wrong)} of {len(used)} connected for their use: "
+              f"{len(used) - flops} gates and {flops} flops; {len(set(spares) - set(used))} spare cells free")
 
     for fault in faults:
         print(f"FAIL {fault}")
