@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 source scripts/steps.sh
 
-# function checks of releases 1.1, 1.2 and 1.4, beside the flow
+# function checks of releases 1.1, 1.2, 1.4 and 1.5, beside the flow
 # Release 1.3 has release 1.4's sources and constraints, so its function
 # checks are release 1.4's.
 function_checks=lock,design,bench,coverage,mutants,faults
@@ -21,6 +21,10 @@ step "grade's copy of the sources" make grade-source
 signoff run signoff/balta_ibuf_1g2_spare.toml --only $function_checks -j 3 --out build/signoff/ci_spare_function \
   >build/ci/spare_function.log 2>&1 &
 spare_function_job=$!
+step "release 1.5's copy of the sources" make eco2-source
+signoff run signoff/balta_ibuf_1g2_eco2.toml --only $function_checks -j 3 --out build/signoff/ci_eco2_function \
+  >build/ci/eco2_function.log 2>&1 &
+eco2_function_job=$!
 
 # releases 1.1 and 1.2 against the sums of their release runs
 step "release 1.1 layout to GDS" make gds THREADS="$threads"
@@ -44,12 +48,26 @@ step "release 1.4 router violations and slack" \
   python3 scripts/route_gate.py --report $base/4_route.rpt --drc $base/4_route_drc.rpt
 step "release 1.4 engineering change stage" make spare-eco THREADS="$threads"
 step "release 1.4 final database and GDS" make spare-gds THREADS="$threads"
+step "release 1.4 database as released" \
+  bash -c "grep -v '^#' grade/release_1_4.md5 | md5sum --check --strict"
 step "release 1.4 equivalence of the routed netlist" make spare-equivalence EQ_NETLIST=$base/final.v THREADS="$threads"
 step "release 1.4 spare clusters, ties, clocks, chains and reach" make check-spares
 step "a missing cluster and a spare input on a signal stop that check" make check-spares-variants
 step "committed spare list equal to the layout's" make check-spare-list
 step "release 1.2's change against the spare list" make replay-change
 step "grade RTL equal to release 1.2's" make grade-rtl-equivalence THREADS="$threads"
+
+# release 1.5's change by metal alone on release 1.4's routed database
+changed=build/g12e/pnr
+step "release 1.5 change, its GDS and the patched copy's synthesis" make eco2-gds eco2-synth THREADS="$threads"
+step "release 1.5 router violations and slack" \
+  python3 scripts/route_gate.py --report $changed/final.rpt --drc $changed/eco_drc.rpt
+step "release 1.5 base layers, pins, outline and clock tree frozen" \
+  signoff run signoff/balta_ibuf_1g2_eco2.toml --only frozen -j 2 --out build/signoff/ci_eco2_frozen
+step "release 1.5 changed netlist equal to the patched copy's synthesis" \
+  signoff run signoff/balta_ibuf_1g2_eco2.toml --only equiv -j 2 --out build/signoff/ci_eco2_equiv
+step "release 1.5 spares taken and left free" make check-spares-1-5
+step "release 1.5's RTL with COUNT_STOP at 0 equal to release 1.2's" make eco2-rtl-equivalence THREADS="$threads"
 
 wait_function() {
   wait "$1"
@@ -63,5 +81,7 @@ step "release 1.2 lock, design, bench, coverage, mutants and faults" \
   wait_function "$eco_function_job" build/ci/eco_function.log
 step "release 1.4 lock, design, bench, coverage, mutants and faults" \
   wait_function "$spare_function_job" build/ci/spare_function.log
+step "release 1.5 lock, design, bench, coverage, mutants and faults" \
+  wait_function "$eco2_function_job" build/ci/eco2_function.log
 
 summary
