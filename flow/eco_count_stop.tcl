@@ -43,14 +43,10 @@ proc spare_cluster {cell} {
   return $cluster
 }
 
-proc tie_net {cluster kind} {
-  set tie [eco_instance spare_${cluster}_${kind}_0]
-  set pin [expr {$kind eq "tielo" ? "L" : "H"}]
-  set iterm [$tie findITerm $pin]
+proc tie_net {cluster} {
+  set iterm [[eco_instance spare_${cluster}_tielo_0] findITerm L]
   if {[$iterm getNet] eq "NULL"} {
-    set net [odb::dbNet_create $::block eco_${cluster}_tie_high]
-    editable $tie $net
-    $iterm connect $net
+    eco_fail "spare_${cluster}_tielo_0 drives no net"
   }
   $iterm getNet
 }
@@ -68,7 +64,7 @@ proc take_pin {cell pin} {
   if {$iterm eq "NULL"} {
     eco_fail "$cell has no pin $pin"
   }
-  set tie [tie_net [spare_cluster $cell] tielo]
+  set tie [tie_net [spare_cluster $cell]]
   if {[$iterm getNet] ne $tie} {
     eco_fail "$cell/$pin is not on its cluster's tie-low net"
   }
@@ -109,14 +105,6 @@ proc eco_plan_connect {cell pin name} {
   } else {
     set iterm [take_pin $cell $pin]
   }
-  $iterm connect $net
-  touch $net
-}
-
-proc eco_plan_tie_high {cell pin} {
-  set iterm [take_pin $cell $pin]
-  set net [tie_net [spare_cluster $cell] tiehi]
-  editable [$iterm getInst] $net
   $iterm connect $net
   touch $net
 }

@@ -483,49 +483,51 @@ class Spares:
 
 # gate forms: (cells of one cluster, each with its pins); "out" is the
 # gated net, "mid" a net between two cells
+# No form reads a tie-high: release 1.4's tie-high spares drive nothing, and a
+# cell that gains its first connection counts as added where netlists are
+# compared. An input that would be held high takes the other input's net.
 FORMS = {
     "or": [
-        [("ao22", {"A1": "N", "A2": "HI", "B1": "CS", "B2": "HI", "Y": "out"})],
+        [("ao22", {"A1": "N", "A2": "N", "B1": "CS", "B2": "CS", "Y": "out"})],
         [("nor2", {"A": "N", "B": "CS", "Y": "mid"}), ("inv", {"A": "mid", "Y": "out"})],
-        [("oai22", {"A1": "N", "A2": "CS", "B1": "HI", "Y": "mid"}), ("inv", {"A": "mid", "Y": "out"})],
-        [("nor2", {"A": "N", "B": "CS", "Y": "mid"}), ("xor2", {"A": "mid", "B": "HI", "Y": "out"})],
-        [("oai22", {"A1": "N", "A2": "CS", "B1": "HI", "Y": "mid"}), ("xor2", {"A": "mid", "B": "HI", "Y": "out"})],
+        [("oai22", {"A1": "N", "A2": "CS", "B1": "N", "B2": "CS", "Y": "mid"}), ("inv", {"A": "mid", "Y": "out"})],
+        [("nor2", {"A": "N", "B": "CS", "Y": "mid"}), ("nand2", {"A": "mid", "B": "mid", "Y": "out"})],
+        [("oai22", {"A1": "N", "A2": "CS", "B1": "N", "B2": "CS", "Y": "mid"}),
+         ("nand2", {"A": "mid", "B": "mid", "Y": "out"})],
     ],
     "and": [
         [("ao22", {"A1": "N", "A2": "RUN", "Y": "out"})],
         [("nand2", {"A": "N", "B": "RUN", "Y": "mid"}), ("inv", {"A": "mid", "Y": "out"})],
         [("aoi22", {"A1": "N", "A2": "RUN", "Y": "mid"}), ("inv", {"A": "mid", "Y": "out"})],
-        [("nand2", {"A": "N", "B": "RUN", "Y": "mid"}), ("xor2", {"A": "mid", "B": "HI", "Y": "out"})],
-        [("aoi22", {"A1": "N", "A2": "RUN", "Y": "mid"}), ("xor2", {"A": "mid", "B": "HI", "Y": "out"})],
+        [("nand2", {"A": "N", "B": "RUN", "Y": "mid"}), ("nor2", {"A": "mid", "Y": "out"})],
+        [("aoi22", {"A1": "N", "A2": "RUN", "Y": "mid"}), ("nor2", {"A": "mid", "Y": "out"})],
     ],
     "mux": [
         [("ao22", {"A1": "N", "A2": "RUN", "B1": "R", "B2": "CS", "Y": "out"})],
         [("aoi22", {"A1": "N", "A2": "RUN", "B1": "R", "B2": "CS", "Y": "mid"}), ("inv", {"A": "mid", "Y": "out"})],
-        [("aoi22", {"A1": "N", "A2": "RUN", "B1": "R", "B2": "CS", "Y": "mid"}),
-         ("xor2", {"A": "mid", "B": "HI", "Y": "out"})],
+        [("aoi22", {"A1": "N", "A2": "RUN", "B1": "R", "B2": "CS", "Y": "mid"}), ("nor2", {"A": "mid", "Y": "out"})],
     ],
 }
 # forms of a held clock-gate enable, E & (RUN | OPEN): each a list of
 # (cell kind, pins by role) from one cluster, with the nets that it needs.
 # "out" is the held enable and "mid" a net between two cells.
 ENABLE_FORMS = [
-    ({"OPEN"}, [("ao22", {"A1": "E", "A2": "RUN", "B1": "OPEN", "B2": "HI", "Y": "out"})]),
-    ({"EN", "OPEN_N"}, [("aoi22", {"A1": "EN", "A2": "HI", "B1": "CS", "B2": "OPEN_N", "Y": "out"})]),
+    ({"OPEN"}, [("ao22", {"A1": "E", "A2": "RUN", "B1": "OPEN", "B2": "OPEN", "Y": "out"})]),
+    ({"EN", "OPEN_N"}, [("aoi22", {"A1": "EN", "A2": "EN", "B1": "CS", "B2": "OPEN_N", "Y": "out"})]),
     ({"EN", "OPEN"}, [("nor2", {"A": "RUN", "B": "OPEN", "Y": "mid"}), ("nor2", {"A": "EN", "B": "mid", "Y": "out"})]),
     ({"EN", "OPEN"}, [("nor2", {"A": "RUN", "B": "OPEN", "Y": "mid"}),
-                      ("oai22", {"A1": "EN", "A2": "mid", "B1": "HI", "Y": "out"})]),
+                      ("oai22", {"A1": "EN", "A2": "mid", "B1": "EN", "B2": "mid", "Y": "out"})]),
     ({"OPEN_N"}, [("nand2", {"A": "CS", "B": "OPEN_N", "Y": "mid"}), ("ao22", {"A1": "E", "A2": "mid", "Y": "out"})]),
     ({"OPEN"}, [("oai22", {"A1": "E", "B1": "RUN", "B2": "OPEN", "Y": "mid"}), ("inv", {"A": "mid", "Y": "out"})]),
-    ({"OPEN_N"}, [("inv", {"A": "E", "Y": "mid"}), ("aoi22", {"A1": "mid", "A2": "HI", "B1": "CS", "B2": "OPEN_N",
+    ({"OPEN_N"}, [("inv", {"A": "E", "Y": "mid"}), ("aoi22", {"A1": "mid", "A2": "mid", "B1": "CS", "B2": "OPEN_N",
                                                             "Y": "out"})]),
-    ({"OPEN"}, [("oai22", {"A1": "E", "B1": "RUN", "B2": "OPEN", "Y": "mid"}), ("xor2", {"A": "mid", "B": "HI",
-                                                                                       "Y": "out"})]),
+    ({"OPEN"}, [("oai22", {"A1": "E", "B1": "RUN", "B2": "OPEN", "Y": "mid"}), ("nor2", {"A": "mid", "Y": "out"})]),
     ({"OPEN"}, [("inv", {"A": "E", "Y": "mid"}), ("nor2", {"A": "RUN", "B": "OPEN", "Y": "mid2"}),
                 ("nor2", {"A": "mid", "B": "mid2", "Y": "out"})]),
     ({"OPEN_N"}, [("nand2", {"A": "CS", "B": "OPEN_N", "Y": "mid"}), ("nand2", {"A": "E", "B": "mid", "Y": "mid2"}),
                   ("inv", {"A": "mid2", "Y": "out"})]),
     ({"OPEN_N"}, [("nand2", {"A": "CS", "B": "OPEN_N", "Y": "mid"}), ("nand2", {"A": "E", "B": "mid", "Y": "mid2"}),
-                  ("xor2", {"A": "mid2", "B": "HI", "Y": "out"})]),
+                  ("nor2", {"A": "mid2", "Y": "out"})]),
     ({"OPEN_N"}, [("nand2", {"A": "CS", "B": "OPEN_N", "Y": "mid"}), ("aoi22", {"A1": "E", "A2": "mid", "Y": "mid2"}),
                   ("inv", {"A": "mid2", "Y": "out"})]),
 ]
@@ -566,9 +568,7 @@ class Plan:
             cell = self.spares.take(cluster, kind)
             names.append(cell)
             for pin, role in pins.items():
-                if role == "HI":
-                    self.lines.append(f"eco_plan_tie_high {cell} {pin}")
-                elif nets[role].startswith("@"):
+                if nets[role].startswith("@"):
                     self.pending.append((cell, pin, nets[role][1:]))
                 else:
                     self.connect(cell, pin, nets[role])
@@ -628,7 +628,7 @@ class Plan:
     # and each group gets a driver of its own on the trunk
     def fanout(self, trunk, trunk_place, report):
         drivers = {
-            "CS": [[("inv", {"A": "T", "Y": "out"})], [("nand2", {"A": "T", "B": "HI", "Y": "out"})],
+            "CS": [[("inv", {"A": "T", "Y": "out"})], [("nand2", {"A": "T", "B": "T", "Y": "out"})],
                    [("nor2", {"A": "T", "Y": "out"})]],
             "RUN": [[("buf", {"A": "T", "Y": "out"})]],
         }
