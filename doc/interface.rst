@@ -410,8 +410,9 @@ none of them. Thread t is 0 to 7.
      - Bit 0 (FULL_READ) makes every read of a group with an eligible thread
        clock all 16 lane macros and both row-store copies, as in release
        1.0 (*Balta-IBUF specification*, section *Read clocks*). The ports,
-       counters and STATUS are the same for either value. Bits 31:1 read 0
-       and ignore writes.
+       counters and STATUS are the same for either value. Bit 1
+       (COUNT_STOP, release 1.5) holds every counter while it is 1. Bits
+       31:2 read 0 and ignore writes.
    * - 0x020 + 4t
      - INIT_CREDIT[t]
      - RW
@@ -443,18 +444,24 @@ none of them. Thread t is 0 to 7.
      - Uops of t on the dispatch port with ``dispatch_parity_error`` set.
 
 Release 1.1 has no CONTROL register. Offset 0x00C is unmapped there, and an
-access to it ends with ``apb_pslverr``. No other offset differs.
+access to it ends with ``apb_pslverr``. No other offset differs. In releases
+1.2 to 1.4 bit 1 of CONTROL reads 0 and ignores writes.
 
 The counters are 32 bits wide and wrap at 2^32. Each counter adds, at the
 edge that ends a cycle, the events of that cycle, counted on the values that
 the dispatch port carries in it. A write to a counter loads the written
 value.
 
+A counter adds the events of a cycle only when COUNT_STOP is 0 in that
+cycle. While it is 1 every counter holds, a write to a counter still loads
+the written value, which then holds, and a core reset still clears it.
+
 A write to PRIORITY or CONTROL takes effect at the core edge at which the
 access is performed. Picks and first-place decisions after that edge use the
-new levels, and macro reads after it follow the new FULL_READ. A read
-returns the value at the core edge at which it is performed. Where that edge
-falls in the core's traffic is not fixed.
+new levels, and macro reads after it follow the new FULL_READ. The cycle that
+begins at that edge is the first whose events follow the new COUNT_STOP. A
+read returns the value at the core edge at which it is performed. Where that
+edge falls in the core's traffic is not fixed.
 
 A credit load takes effect at one core edge after the CREDIT_LOAD write is
 performed and before the APB side completes it, so a read of CREDIT_LIMIT

@@ -276,6 +276,15 @@ read of a group with an eligible thread clocks all 16 lane macros and both
 copies. FULL_READ is 0 after a core reset. CONTROL is specified in
 *Balta-IBUF interface*, section *Registers*.
 
+Bit COUNT_STOP of CONTROL, added in release 1.5, holds all five counters of
+all eight threads while it is 1. Counter writes and a core reset act on the
+counters as before, and the ports, STATUS and the macros' reads are the same
+for either value. COUNT_STOP is 0 after a core reset and is kept by an APB
+reset alone. Bit 1 of CONTROL read 0 and ignored writes in releases 1.2 to
+1.4, so software that wrote ones there now stops the counters. The cycle at
+which the bit takes effect is specified in *Balta-IBUF interface*, section
+*Registers*.
+
 Rotation
 --------
 
@@ -1025,6 +1034,14 @@ three of them: ``workload_pair,workload_full``, ``random,random_full`` (seed
    * - ``reset_apb``
      - APB reset alone in mid-access at the minimum length, with an access in
        the first cycle after it.
+   * - ``count_stop``
+     - Both bits of CONTROL from reset and read back. In traffic with parity
+       errors, flushes and a thread blocked without credits, COUNT_STOP is
+       set and every counter must then hold, across writes of FULL_READ and
+       of counters and an APB reset. A restart in traffic is bounded as a
+       counter write in traffic, a restart at a quiet port must give exact
+       counts, and a core reset while stopped must clear both bits and every
+       counter.
 
 The sign-off command (configured in ``signoff/``) checks the testbench on the
 RTL and the netlists, mutants and coverage, equivalence, clock-domain
