@@ -189,16 +189,9 @@ def nearest_copy(design, copies, inverted, point):
     return min(choices)[1]
 
 
-# events of the counters
-# The counters' logic is counted from its event registers inward: the nets
-# at its edge that carry an event show how far synthesis merged the sources,
-# for example STALL_COUNT's OR of four credit flags.
-def event_edge(design, report):
-    counters = set(design.matching(COUNTER_FLOP, 1280)) | set(design.matching(COUNTER_GATE, 40))
-    event_regs = {}
-    for kind, (expression, count) in EVENTS.items():
-        for name in design.matching(expression, count):
-            event_regs[design.pin_net(name, "QN")] = kind
+# the combinational cells in the fan-in of the counters' flops and clock
+# gates, up to registers and ports
+def counter_logic(design, counters):
     cone = set()
     stack = [design.pin_net(name, pin) for name in counters for pin in ("D", "ENA") if pin in design.insts[name][1]]
     seen = set()
@@ -212,6 +205,20 @@ def event_edge(design, report):
             continue
         cone.add(name)
         stack.extend(n for p, n in design.insts[name][1].items() if p not in OUTPUTS)
+    return cone
+
+
+# events of the counters
+# The counters' logic is counted from its event registers inward: the nets
+# at its edge that carry an event show how far synthesis merged the sources,
+# for example STALL_COUNT's OR of four credit flags.
+def event_edge(design, report):
+    counters = set(design.matching(COUNTER_FLOP, 1280)) | set(design.matching(COUNTER_GATE, 40))
+    event_regs = {}
+    for kind, (expression, count) in EVENTS.items():
+        for name in design.matching(expression, count):
+            event_regs[design.pin_net(name, "QN")] = kind
+    cone = counter_logic(design, counters)
     reached = defaultdict(set)
     for net, kind in event_regs.items():
         stack = [net]
@@ -246,19 +253,7 @@ def held_event_nets(design, kinds, report):
     reset_net = design.pin_net(design.instance(RESET), "QN")
 
     gates = set(design.matching(COUNTER_GATE, 40))
-    cone = set()
-    stack = [design.pin_net(name, pin) for name in counters for pin in ("D", "ENA") if pin in design.insts[name][1]]
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen or net not in design.driver:
-            continue
-        seen.add(net)
-        name, _ = design.driver[net]
-        if name in counters or not design.combinational(name):
-            continue
-        cone.add(name)
-        stack.extend(n for p, n in design.insts[name][1].items() if p not in OUTPUTS)
+    cone = counter_logic(design, counters)
 
     pure = {}
 

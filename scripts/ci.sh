@@ -27,12 +27,8 @@ signoff run signoff/balta_ibuf_1g2_eco2.toml --only $function_checks -j 3 --out 
 eco2_function_job=$!
 
 # releases 1.1 and 1.2 against the sums of their release runs
-step "release 1.1 layout to GDS" make gds THREADS="$threads"
-step "release 1.1 database as released" \
-  bash -c "grep -v '^#' eco/release_1_1.md5 | md5sum --check --strict"
-step "release 1.2 change and its synthesis" make eco-gds eco-synth THREADS="$threads"
-step "release 1.2 database as released" \
-  bash -c "grep -v '^#' eco/release_1_2.md5 | md5sum --check --strict"
+built_as_released 1.1 "layout to GDS" eco/release_1_1.md5 gds
+built_as_released 1.2 "change and its synthesis" eco/release_1_2.md5 eco-gds eco-synth
 
 # release 1.4 to GDS
 base=build/g12s/pnr

@@ -13,9 +13,7 @@ mkdir -p build/signoff
 base=build/g12s/pnr
 changed=build/g12e/pnr
 parasitics=build/signoff/balta_ibuf_1g2_eco2/parasitics
-step "release 1.4 layout to GDS" make spare-gds THREADS="$threads"
-step "release 1.4 database as released" \
-  bash -c "grep -v '^#' grade/release_1_4.md5 | md5sum --check --strict"
+built_as_released 1.4 "layout to GDS" grade/release_1_4.md5 spare-gds
 step "release 1.5 change by metal alone, its GDS and the patched copy's synthesis" \
   make eco2-gds eco2-synth THREADS="$threads"
 step "release 1.5 database as committed" \
@@ -29,15 +27,9 @@ signoff run signoff/balta_ibuf_1g2_spare.toml --only parasitics -j 2 --out build
 parasitics_job=$!
 
 # releases 1.1, 1.2 and 1.3, each against the sums of its release run
-step "release 1.1 layout to GDS" make gds THREADS="$threads"
-step "release 1.1 database as released" \
-  bash -c "grep -v '^#' eco/release_1_1.md5 | md5sum --check --strict"
-step "release 1.2 change and its synthesis" make eco-gds eco-synth THREADS="$threads"
-step "release 1.2 database as released" \
-  bash -c "grep -v '^#' eco/release_1_2.md5 | md5sum --check --strict"
-step "release 1.3 layout to GDS" make grade-gds THREADS="$threads"
-step "release 1.3 database as released" \
-  bash -c "grep -v '^#' grade/release_1_3.md5 | md5sum --check --strict"
+built_as_released 1.1 "layout to GDS" eco/release_1_1.md5 gds
+built_as_released 1.2 "change and its synthesis" eco/release_1_2.md5 eco-gds eco-synth
+built_as_released 1.3 "layout to GDS" grade/release_1_3.md5 grade-gds
 
 signoff_result() {
   wait "$signoff_job"

@@ -7,12 +7,8 @@ source scripts/steps.sh
 
 # releases 1.1 and 1.2 from a clean build, each against the sums of its release run
 rm -rf build/synth build/pnr build/checks build/views build/eco build/g12
-step "release 1.1 layout to GDS" make gds THREADS="$threads"
-step "release 1.1 database as released" \
-  bash -c "grep -v '^#' eco/release_1_1.md5 | md5sum --check --strict"
-step "release 1.2 change and its synthesis" make eco-gds eco-synth THREADS="$threads"
-step "release 1.2 database as released" \
-  bash -c "grep -v '^#' eco/release_1_2.md5 | md5sum --check --strict"
+built_as_released 1.1 "layout to GDS" eco/release_1_1.md5 gds
+built_as_released 1.2 "change and its synthesis" eco/release_1_2.md5 eco-gds eco-synth
 
 # the 1.2 GHz grade, and the sign-off command's every check in both modes
 grade=build/g12/pnr

@@ -11,22 +11,14 @@ rm -rf build/synth build/pnr build/checks build/views build/eco build/g12 build/
 mkdir -p build/signoff
 base=build/g12s/pnr
 parasitics=build/signoff/balta_ibuf_1g2_spare/parasitics
-step "release 1.4 layout to GDS" make spare-gds THREADS="$threads"
-step "release 1.4 database as released" \
-  bash -c "grep -v '^#' grade/release_1_4.md5 | md5sum --check --strict"
+built_as_released 1.4 "layout to GDS" grade/release_1_4.md5 spare-gds
 signoff run signoff/balta_ibuf_1g2_spare.toml --release -j 6 > build/signoff/release_1_4.log 2>&1 &
 signoff_job=$!
 
 # releases 1.1, 1.2 and 1.3, each against the sums of its release run
-step "release 1.1 layout to GDS" make gds THREADS="$threads"
-step "release 1.1 database as released" \
-  bash -c "grep -v '^#' eco/release_1_1.md5 | md5sum --check --strict"
-step "release 1.2 change and its synthesis" make eco-gds eco-synth THREADS="$threads"
-step "release 1.2 database as released" \
-  bash -c "grep -v '^#' eco/release_1_2.md5 | md5sum --check --strict"
-step "release 1.3 layout to GDS" make grade-gds THREADS="$threads"
-step "release 1.3 database as released" \
-  bash -c "grep -v '^#' grade/release_1_3.md5 | md5sum --check --strict"
+built_as_released 1.1 "layout to GDS" eco/release_1_1.md5 gds
+built_as_released 1.2 "change and its synthesis" eco/release_1_2.md5 eco-gds eco-synth
+built_as_released 1.3 "layout to GDS" grade/release_1_3.md5 grade-gds
 
 signoff_result() {
   wait "$signoff_job"

@@ -41,3 +41,13 @@ summary() {
   echo "$passed passed, $failed failed, ${#misses[@]} listed open"
   [ "$failed" -eq 0 ]
 }
+
+# built_as_released RELEASE TITLE SUMS TARGET...: a release built by make and
+# its database checked against the sums of its release run
+built_as_released() {
+  local release="$1" title="$2" sums="$3"
+  shift 3
+  step "release $release $title" make "$@" THREADS="$threads"
+  step "release $release database as released" \
+    bash -c "grep -v '^#' $sums | md5sum --check --strict"
+}
