@@ -962,7 +962,8 @@ of its own, from the same seed, and the first behaves exactly as when run
 alone. The sign-off command allows a testbench twelve runs, so release 1.2's
 run list keeps the twelve runs of release 1.1 and adds its three tests after
 three of them: ``workload_pair,workload_full``, ``random,random_full`` (seed
-1) and ``apb,full_read_toggle``.
+1) and ``apb,full_read_toggle``. Release 1.5 adds ``count_stop`` after
+``reset_apb`` in the same way.
 
 .. list-table::
    :header-rows: 1

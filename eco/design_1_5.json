@@ -68,8 +68,7 @@
       "+test=parity",
       "+test=apb,full_read_toggle",
       "+test=reset_core",
-      "+test=reset_apb",
-      "+test=count_stop"
+      "+test=reset_apb,count_stop"
     ],
     "timescale": "1ns/1ps"
   },
