@@ -24,7 +24,9 @@ serious. Their rows name the runs that cover each case and record no run on
 a design without the fix. The review of the plan for the spare cells of
 release 1.4 (*Balta-IBUF spare cells*) gave SP-1 to SP-4, all
 serious. SP-1's check was seen failing on two bad copies of the base (test
-record *Spare check bad inputs*); the other rows name runs on the base.
+record *Spare check bad inputs*); the other rows name runs on the base. The
+review of the plan for release 1.5's change by metal alone gave MO-1 to MO-4,
+three serious and one moderate, whose rows name the runs on release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -476,9 +478,10 @@ record *Spare check bad inputs*); the other rows name runs on the base.
      - Release 1.5 keeps ``base_layers``, ``ports``, ``pins``,
        ``pin_order``, ``outline`` and ``clock_tree`` frozen with no
        exception and holds cells added, removed, resized and moved at 0.
-     - Release 1.5's ``frozen`` check with a resized-spare variant, not
-       yet run. Release 1.4 gives the base: its spares carry dont_touch
-       and FIRM places.
+     - Release 1.5's ``frozen`` check itself, with its figures (run record
+       *Release 1.5*). No variant of it is made, because the check belongs
+       to the sign-off command, which the project does not test. Release
+       1.4 gives the base: its spares carry dont_touch and FIRM places.
    * - SP-4
      - The floorplan check took the starting utilization from the
        synthesized netlist, which holds no spares, so it would report
@@ -491,3 +494,50 @@ record *Spare check bad inputs*); the other rows name runs on the base.
      - ``make spare-check-floorplan`` on release 1.4's floorplan and placed
        design: 63.8% from 56,477 netlist cells and 650 spare cells of
        79.9 um2, against the bound of 64%.
+   * - MO-1
+     - Release 1.2's bench writes ``{31'($urandom), value}`` with every
+       FULL_READ write, so about half of them would stop every counter in
+       release 1.5 and the ``workload``, ``random`` and
+       ``full_read_toggle`` runs would fail in their counter checks. Its
+       ``apb`` run writes 0xFFFF_FFFF and expects 0x1, and reads 0x3.
+       Software written for releases 1.2 to 1.4 may write ones there too.
+     - Serious
+     - Release 1.5's patch keeps bit 1 at its intended value in those
+       writes, with junk in bits 31:2 only, and the ``apb`` run expects
+       0x3. The integration notes say that bit 1 now acts.
+     - Every run of release 1.2's bench on release 1.5's copy, and the
+       ``count_stop`` run (sign-off ``bench`` of
+       ``signoff/balta_ibuf_1g2_eco2.toml``).
+   * - MO-2
+     - The grade's configuration part held three planted faults whose
+       patches change release 1.3's copy under ``build/g12``. Release 1.5's
+       bench reads its own copy, so none of the three would change what it
+       runs, and included files cannot drop an entry.
+     - Serious
+     - The three faults stand in the configurations of releases 1.3 and
+       1.4, and release 1.5 plants them against its own copy beside its
+       own fault, which leaves FLUSH_COUNT counting while COUNT_STOP is 1.
+     - The ``faults`` check of all three configurations.
+   * - MO-3
+     - The read data path ends in the APB to core crossing, whose worst
+       path in the base holds +74.6 ps at SS, while one spare gate costs 63
+       to 97 ps there. Bit 1 passes the same multiplexer.
+     - Serious
+     - Bit 1's read-back joins after the read data register through a
+       second spare flop, loaded at every access and without a reset, and
+       an AND of the two inverted outputs on the way to ``prdata[1]``.
+     - The change's classes timed on the base and on the changed layout
+       (*Worst paths*, section *Release 1.5*).
+   * - MO-4
+     - The spare list and envelope checks compare committed files made
+       from release 1.4's layout, which one file cannot match for both
+       layouts, and the proof of the grade's RTL against release 1.2's
+       pairs registers by name and fails on a new register.
+     - Moderate
+     - Release 1.5 has its own spare list and envelope table, and its RTL
+       is proved against release 1.2's with COUNT_STOP held at 0.
+     - ``make check-spare-list-1-5``, ``make check-spare-envelope-1-5`` and
+       ``make eco2-rtl-equivalence`` on release 1.5, with release 1.4's
+       ``make check-spare-list`` and ``make check-spare-envelope`` on its
+       own layout. ``make eco2-rtl-equivalence-variant`` (read-back held
+       at 1) ends in a difference at ``apb_prdata[1]``.

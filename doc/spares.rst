@@ -162,3 +162,56 @@ to a signal net, and both must fail. ``make replay-change`` replays release
 1.2's 36 ORs and ANDs (``eco/release_1_2_change_sites.csv``, written by
 ``scripts/change_sites.py`` from release 1.2's routed DEF) against the spare
 list.
+
+Release 1.5
+===========
+
+Release 1.5 is the first change made with the spares: COUNT_STOP, bit 1 of
+CONTROL, holds the 40 event counters (*Balta-IBUF specification*). It takes
+96 of the 650 spares, 94 gates and two flops, and leaves every cell of
+release 1.4 in its place with its master. ``doc/spare_list_1_5.csv`` lists
+every spare with its use, which the change's plan writes
+(``flow/eco_count_stop_plan.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Use
+     - Spares
+     - Where
+   * - COUNT_STOP
+     - ``spare_s13_sdfh_0`` and three gates
+     - the flop loads the write data with the reset as a term of D, and
+       holds through its own AOI22 otherwise
+   * - read-back of bit 1
+     - ``spare_s22_sdfh_0`` and three gates
+     - loaded at every access, and joined to ``prdata[1]``'s input after
+       the read data register
+   * - counters' clock-gate enables
+     - 44 gates on the 24 enables of the instruction, uop and parity
+       counters
+     - each enable passes COUNT_STOP's inverse ORed with the counter's own
+       write or the core reset, one to three gates beside the counter
+   * - flush and stall events
+     - 24 gates on 16 nets
+     - held where they enter the counters' logic, on their paths to the
+       enables only
+   * - COUNT_STOP's fan-out
+     - the trunk buffer of ``t2`` and the drivers of 19 groups
+     - beside the gates that they drive
+
+The east clusters (``s06``, ``s07``, ``s14``, ``s15``, ``s22``, ``s23``,
+``s30`` and ``s31``), which stand beside the counters, gave most of their
+gates, so a later change there reaches its gates from further off. The
+spare check on release 1.5 reports the reach of the 554 spares left free
+without a bound: every flop and tie kind still reaches the south area within
+21.6 um and every gate kind the lane channels within 18.7 um, but south of
+the band the gate kinds now reach the east edge only within 26.7 to 72.0 um
+(AO22 at worst).
+
+The envelope of release 1.5's layout, with the classes of the change, and
+the cost that the sign-off timer measures for each taken gate on the changed
+layout beside it, are in ``doc/spare_envelope_1_5.rst`` and
+``doc/spare_costs_1_5.rst`` (``make spare-envelope-1-5``, ``make
+spare-costs-1-5``).
