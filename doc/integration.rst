@@ -7,14 +7,83 @@ an outline of 210.72 um by 95.85 um with 36 register file macros along its
 north edge, the fetch, credit and dispatch ports on its south edge facing the
 decode and rename block, and an APB slave for its settings. It runs at
 1.1 GHz at the SS corner on ``core_clk`` and at 200 MHz on ``apb_clk``.
-Release 1.3 is the block's 1.2 GHz grade for the core's faster bin, and
-release 1.4 is the grade's production base with spare cells. Their notes
-are in the next two sections. Release 1.2 is commit 9b9baac. Every other
+Release 1.3 is the block's 1.2 GHz grade for the core's faster bin,
+release 1.4 is the grade's production base with spare cells, and release
+1.5 adds COUNT_STOP to it by a change in the metal layers alone. Their notes
+are in the next three sections. Release 1.2 is commit 9b9baac. Every other
 figure in these notes comes from its release run, in which ``make signoff``
 rebuilt the block from a clean checkout and an empty build folder (run
 record *Release 1.2*), unless a section names another run. Release 1.1 is
 commit 4bb07d6 and release 1.0 is commit 10d2212 (run records *Release 1.1*
 and *Release 1.0*).
+
+Release 1.5, COUNT_STOP by metal alone
+======================================
+
+Release 1.5 is release 1.4 with one more bit in CONTROL. COUNT_STOP (bit 1,
+0 after a core reset and kept by an APB reset alone) holds all five
+counters of all eight threads while it is 1, so that software can read a
+consistent set one APB access at a time (*Balta-IBUF interface*, section
+*Registers*). A write to a counter still loads it while the bit is 1, and a
+core reset still clears it. Bits 31:2 of CONTROL read 0 and ignore writes.
+In releases 1.2 to 1.4 bit 1 read 0 and ignored writes, so software that
+wrote ones into CONTROL's ignored bits now stops the counters: it must write
+bit 1 as 0 unless it means to stop them.
+
+The change was made in the metal and via layers alone. Every cell of
+release 1.4, fill included, keeps its master, place and orientation, and the
+base layers, footprint, pins and their order, the M9 supply pins, the clock
+tree and the scan chains' ends are release 1.4's, which the sign-off
+``frozen`` check holds with no exception (0 cells added, removed, resized
+or moved; 197 nets routed again). ``make check-lef-pins`` finds the LEF
+abstract equal to release 1.2's. The change takes 96 of the 650 spares, 94
+gates and two flops, and leaves 554 free (``doc/spare_list_1_5.csv``,
+*Balta-IBUF spare cells*, section *Release 1.5*). The masks that the change
+alters, and that a metal-only tape-out of it must make again, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - Layers
+   * - changed
+     - M1 (at the landings of new V1 vias only), V1, M2, V2, M3, V3, M4, V4,
+       M5, V5, M6, V6, M7
+   * - as in release 1.4
+     - every base layer, V7, M8, V8, M9
+
+Its views are written into ``build/g12e/views`` (``make eco2-views``). The
+budgets and clocks of the grade hold for release 1.5, and its figures against
+release 1.4's are these (run record *Release 1.5*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - worst setup slack, SS
+     - +26.1 ps
+     - +18.1 ps (a counter's clock-gate enable)
+   * - worst hold inside the block, FF
+     - +15.3 ps
+     - +15.3 ps
+   * - insertion delay, latest sink, SS and FF
+     - 257.4 ps, 157.5 ps
+     - 257.6 ps, 157.8 ps
+   * - skew over flops, spare flops and macro clock pins, SS and FF
+     - 26.4 ps, 23.3 ps
+     - 25.7 ps, 23.4 ps
+   * - power, ``workload``, COUNT_STOP and FULL_READ at 0 (estimate)
+     - 90.5 mW
+     - 90.5 mW (75.0 mW in the macros)
+
+The spares that release 1.5 leaves free reach every site south of the macro
+band, but the gate kinds now reach the east edge beside the counters only
+from 26.7 to 72.0 um, since the clusters there gave their gates to the
+change. A later change near the counters should plan for those distances.
 
 Release 1.4, the production base of the grade
 ==============================================

@@ -32,6 +32,23 @@ balta_ibuf_1g2,setup_slack_ns,0.015358
 balta_ibuf_1g2,synth_cells,56441
 balta_ibuf_1g2,timed_endpoints,45412
 balta_ibuf_1g2,wire_length_um,582180
+balta_ibuf_1g2_eco2,bench_dispatch_uops_per_cycle,8
+balta_ibuf_1g2_eco2,bench_fetch_to_dispatch_cycles,6
+balta_ibuf_1g2_eco2,bench_full_read_dispatch_uops_per_cycle,8
+balta_ibuf_1g2_eco2,bench_pair_dispatch_uops_per_cycle,8
+balta_ibuf_1g2_eco2,cell_area_um2,10026.5
+balta_ibuf_1g2_eco2,core_area_um2,18885.8
+balta_ibuf_1g2_eco2,die_area_um2,20197.5
+balta_ibuf_1g2_eco2,excepted_endpoints,6744
+balta_ibuf_1g2_eco2,exceptions,14
+balta_ibuf_1g2_eco2,hold_slack_ns,0.015284
+balta_ibuf_1g2_eco2,max_delays_ns,0.833
+balta_ibuf_1g2_eco2,period_ns,0.833
+balta_ibuf_1g2_eco2,power_mw,90.4819
+balta_ibuf_1g2_eco2,setup_slack_ns,0.018082
+balta_ibuf_1g2_eco2,synth_cells,54224
+balta_ibuf_1g2_eco2,timed_endpoints,45552
+balta_ibuf_1g2_eco2,wire_length_um,593526
 balta_ibuf_1g2_spare,bench_dispatch_uops_per_cycle,8
 balta_ibuf_1g2_spare,bench_fetch_to_dispatch_cycles,6
 balta_ibuf_1g2_spare,bench_full_read_dispatch_uops_per_cycle,8

@@ -57,7 +57,8 @@ step "grade RTL equal to release 1.2's" make grade-rtl-equivalence THREADS="$thr
 changed=build/g12e/pnr
 step "release 1.5 change, its GDS and the patched copy's synthesis" make eco2-gds eco2-synth THREADS="$threads"
 step "release 1.5 router violations and slack" \
-  python3 scripts/route_gate.py --report $changed/final.rpt --drc $changed/eco_drc.rpt
+  python3 scripts/route_gate.py --report $changed/final.rpt --drc $changed/eco_drc.rpt \
+  --pending eco/release_1_5.pending
 step "release 1.5 base layers, pins, outline and clock tree frozen" \
   signoff run signoff/balta_ibuf_1g2_eco2.toml --only frozen -j 2 --out build/signoff/ci_eco2_frozen
 step "release 1.5 changed netlist equal to the patched copy's synthesis" \

@@ -42,7 +42,8 @@ step "sign-off of release 1.5" signoff_result
 # the project's own checks, on release 1.5's layout
 step "floorplan and scan of the changed layout" make eco2-check-floorplan CHECK_DEF=$changed/final.def \
   THREADS="$threads"
-step "router violations and slack" python3 scripts/route_gate.py --report $changed/final.rpt --drc $changed/eco_drc.rpt
+step "router violations and slack" python3 scripts/route_gate.py --report $changed/final.rpt --drc $changed/eco_drc.rpt \
+  --pending eco/release_1_5.pending
 step "clock insertion and skew" make eco2-clock-report CHECK_PARASITICS=$parasitics \
   CHECK_NAMED_SINKS='u_regs.full_read*' THREADS="$threads"
 step "hold on macro paths" make eco2-hold-macro CHECK_PARASITICS=$parasitics THREADS="$threads"
