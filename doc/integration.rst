@@ -76,9 +76,13 @@ release 1.4's are these (run record *Release 1.5*):
    * - skew over flops, spare flops and macro clock pins, SS and FF
      - 26.4 ps, 23.3 ps
      - 25.7 ps, 23.4 ps
-   * - power, ``workload``, COUNT_STOP and FULL_READ at 0 (estimate)
-     - 90.5 mW
-     - 90.5 mW (75.0 mW in the macros)
+   * - power, ``workload``, COUNT_STOP at 0, FULL_READ at 0 and at 1
+       (estimates)
+     - 90.5 mW, 124.0 mW
+     - 90.5 mW, 124.0 mW
+   * - IR drop over the M9 pins, VSS, FULL_READ at 0 and at 1
+     - 0.70%, 1.03%
+     - 0.70%, 1.03%
 
 The spares that release 1.5 leaves free reach every site south of the macro
 band, but the gate kinds now reach the east edge beside the counters only

@@ -226,3 +226,39 @@ used RTL that was not yet committed, and are kept for what they decided.
      - 0
      - 10,027
      - *Release 1.4*
+   * - release 1.5, event nets held at the counters' increment logic, one COUNT_STOP flop
+     - change
+     - -287.7 (flow)
+     - not kept
+     - +9.3 (flow)
+     - 0
+     - 0
+     - 10,027
+     - *Release 1.5* (COUNT_STOP arrives after the events)
+   * - release 1.5, a COUNT_STOP copy beside each group of gates
+     - change
+     - -111.8 (flow)
+     - not kept
+     - +16.2 (flow)
+     - 0
+     - 0
+     - 10,027
+     - *Release 1.5*
+   * - release 1.5, clock-gate enables held, plain incremental route
+     - sign-off
+     - +23.0
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 10,027
+     - *Release 1.5* (four other nets rerouted, 10 tie-high spares counted as added)
+   * - release 1.5, every other wire held, no tie-high, ``signoff run --record``
+     - sign-off
+     - +18.1
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 10,027
+     - *Release 1.5*
