@@ -367,7 +367,9 @@ functional clocks an isolated access takes 5 ``apb_clk`` cycles, the setup
 cycle and 4 access-phase cycles with ``apb_pready`` high in the last. An
 access that follows another at once takes 6, because the previous
 acknowledge must first be seen low. A synchronizer that resolves late can add
-a cycle.
+a cycle. An access that ends with ``apb_pslverr`` because the APB side sees the
+core in reset takes 3 cycles, and the count of an access that follows it at
+once is free.
 
 An access ends with ``apb_pslverr`` high and has no effect when its offset is
 not in the register map, when it writes STATUS or CREDIT_LIMIT, or when the
@@ -437,7 +439,8 @@ none of them. Thread t is 0 to 7.
    * - 0x10C + 0x20t
      - FLUSH_COUNT[t]
      - RW
-     - Core edges at which ``flush_valid[t]`` was sampled high.
+     - Flushes of t. A flush is an event of the cycle that begins at the edge
+       at which ``flush_valid[t]`` is sampled high.
    * - 0x110 + 0x20t
      - PARITY_COUNT[t]
      - RW
@@ -488,7 +491,7 @@ Resets at the ports
      - Held at 0.
      - Unaffected.
    * - credit and flush ports
-     - Ignored.
+     - Ignored up to and including the edge at which ``fetch_ready`` rises.
      - Unaffected.
    * - APB
      - Accesses end with ``apb_pslverr`` and have no effect.
@@ -590,7 +593,8 @@ rising edge of the clock of the port concerned.
    * - Core reset and APB reset together.
      - Accesses are not served until the APB side leaves its reset, and then
        end with ``apb_pslverr`` until the APB side sees the core out of
-       reset.
+       reset. An access that waits through the APB reset is treated as if its
+       access phase began at the edge at which the APB side leaves its reset.
    * - APB access during an APB reset.
      - Is not served. ``apb_pready`` stays low.
    * - APB access in the first cycle after ``apb_rst_n`` rises.

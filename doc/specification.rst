@@ -33,7 +33,8 @@ taken uops of both threads into one dispatch group.
 A branch ends its thread's share of a dispatch group, and the uops of one
 instruction never split across two groups. The block sustains eight uops per
 cycle when each group offers four single-uop instructions per window with the
-credits to cover them, and also when one group alone offers eight.
+credits to cover them, and, at W = 8, also when one group alone offers eight
+single-uop instructions.
 
 
 Pipeline
@@ -203,7 +204,9 @@ eligible again in the next cycle. Each group picks among its eligible threads
 by strict priority of the thread's level in PRIORITY (3 highest). Within a
 level the
 thread picked least recently goes first. The picked thread moves behind the
-other three threads of its group, which keep their order. After a core reset
+other three threads of its group, which keep their order. A pick that D drops
+at the same edge (section *Write-back*) moves the thread all the same. After a
+core reset
 the order is by thread number, lowest first. A thread may be picked in
 consecutive cycles.
 
@@ -406,7 +409,8 @@ acts as follows:
 - The head and read pointers of t are set to the current tail, wrap bit
   included, so the buffer is empty.
 - The windows of t in P, A, C and D are dropped. The D decision at E1 takes
-  nothing from t, charges nothing and sets no blocked flag.
+  nothing from t, charges nothing, sets no blocked flag and leaves the
+  cut-short flag of t as it was.
 - A fetch write of t accepted at E0 (in F from E0 to E1) is discarded, with
   no macro write and no tail move.
 - The free-row counter of t is loaded with 16, or with 15 when a write of t is
@@ -533,6 +537,9 @@ Clocking
    * - shift mode
      - 10 ns
      - Both clocks, with ``scan_en`` = 1.
+
+``apb_clk`` may stop while no APB access is in progress, but never during a
+reset.
 
 One tree on ``core_clk`` serves the flops, the clock gates and all 72 macro
 clock pins, so that the macros sit at the flops' depth and the paths between
