@@ -440,8 +440,9 @@ Resets
 Each reset pin passes a synchronizer of its own clock, and every flip-flop
 then resets synchronously, because no ASAP7 scan flop has an asynchronous
 reset. The clock-gate enables include the reset, so gated registers are reset
-too. Synchronizer flops of signals from the other domain reset with their own
-domain's reset. The holding registers of the APB crossing (address, write
+too. Synchronizer flops of signals from the other domain have no reset. Both
+clocks run through every reset, so these flops hold the other domain's state
+when their own domain leaves its reset. The holding registers of the APB crossing (address, write
 data and write flag on the APB side, read data and error on the core side)
 have no reset, so a reset on one side never changes them while the other side
 samples them.
@@ -970,7 +971,8 @@ alone. The sign-off command allows a testbench twelve runs, so release 1.2's
 run list keeps the twelve runs of release 1.1 and adds its three tests after
 three of them: ``workload_pair,workload_full``, ``random,random_full`` (seed
 1) and ``apb,full_read_toggle``. Release 1.5 adds ``count_stop`` after
-``reset_apb`` in the same way.
+``reset_apb``, and release 1.6 ``reset_both`` after ``reset_core``, in the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -1050,6 +1052,16 @@ three of them: ``workload_pair,workload_full``, ``random,random_full`` (seed
        counter write in traffic, a restart at a quiet port must give exact
        counts, and a core reset while stopped must clear both bits and every
        counter.
+   * - ``reset_both``
+     - Both resets at their minimum lengths, the APB reset begun from 12 core
+       cycles before to 20 after the core reset, with writes of eleven
+       registers back to back from the cycle in which ``apb_rst_n`` rises
+       until after the core is out of reset. A write whose access phase
+       begins while ``core_rst_n`` is low must end with ``apb_pslverr``, one
+       that begins 3 core and 3 APB cycles after the core reset must complete,
+       and each register must then read 0 after a refused write and the
+       written value after a completed one. A write that waits through the
+       APB reset counts as begun when the APB side leaves that reset.
 
 The sign-off command (configured in ``signoff/``) checks the testbench on the
 RTL and the netlists, mutants and coverage, equivalence, clock-domain
