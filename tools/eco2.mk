@@ -60,28 +60,38 @@ $(ECO2_PNR_DIR)/final.stamp: $(ECO2_INPUTS) FORCE
 
 # Three sessions: the edit, the routing of the touched nets with every other
 # wire held, and the final database with its reports.
-$(ECO2_PNR_DIR)/final.odb: $(ECO2_PNR_DIR)/final.stamp
+# metal_change ENV DIR: the three sessions of a change in DIR
+define metal_change
 	@start=$$(date +%s); \
-	$(ECO2_ENV) $(PNR_TOOL) -exit -threads $(THREADS) -log $(ECO2_PNR_DIR)/eco.log flow/eco_count_stop.tcl > /dev/null \
-	  || { grep -h "^FAIL\|eco:" $(ECO2_PNR_DIR)/eco.log; tail -5 $(ECO2_PNR_DIR)/eco.log; rm -f $@; exit 1; }; \
-	$(ECO2_ENV) ROUTE_DEF_IN=$(ECO2_PNR_DIR)/edited.def ROUTE_NETS=$(ECO2_PNR_DIR)/touched_nets.txt \
-	  ROUTE_DEF_OUT=$(ECO2_PNR_DIR)/routed.def ROUTE_DRC=$(ECO2_PNR_DIR)/eco_drc.rpt \
-	  $(PNR_TOOL) -exit -threads $(THREADS) -log $(ECO2_PNR_DIR)/route.log flow/route_touched.tcl > /dev/null \
-	  || { grep -h "^FAIL" $(ECO2_PNR_DIR)/route.log; tail -5 $(ECO2_PNR_DIR)/route.log; rm -f $@; exit 1; }; \
-	$(ECO2_ENV) $(PNR_TOOL) -exit -threads $(THREADS) -log $(ECO2_PNR_DIR)/final.log flow/eco_count_stop_final.tcl \
-	  > /dev/null || { tail -5 $(ECO2_PNR_DIR)/final.log; rm -f $@; exit 1; }; \
-	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(ECO2_PNR_DIR)/eco.time
-	@grep -h "is spare_\|spares taken\|wires cleared" $(ECO2_PNR_DIR)/eco.log
-	@grep -h "^held nets\|^touched nets\|^route_touched" $(ECO2_PNR_DIR)/route.log
-	@head -4 $(ECO2_PNR_DIR)/eco_changes.rpt
-	@head -5 $(ECO2_PNR_DIR)/final.rpt
+	$(1) $(PNR_TOOL) -exit -threads $(THREADS) -log $(2)/eco.log flow/eco_count_stop.tcl > /dev/null \
+	  || { grep -h "^FAIL\|eco:" $(2)/eco.log; tail -5 $(2)/eco.log; rm -f $@; exit 1; }; \
+	$(1) ROUTE_DEF_IN=$(2)/edited.def ROUTE_NETS=$(2)/touched_nets.txt \
+	  ROUTE_DEF_OUT=$(2)/routed.def ROUTE_DRC=$(2)/eco_drc.rpt \
+	  $(PNR_TOOL) -exit -threads $(THREADS) -log $(2)/route.log flow/route_touched.tcl > /dev/null \
+	  || { grep -h "^FAIL" $(2)/route.log; tail -5 $(2)/route.log; rm -f $@; exit 1; }; \
+	$(1) $(PNR_TOOL) -exit -threads $(THREADS) -log $(2)/final.log flow/eco_count_stop_final.tcl \
+	  > /dev/null || { tail -5 $(2)/final.log; rm -f $@; exit 1; }; \
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(2)/eco.time
+	@grep -h "is spare_\|spares taken\|wires cleared" $(2)/eco.log
+	@grep -h "^held nets\|^touched nets\|^route_touched" $(2)/route.log
+	@head -4 $(2)/eco_changes.rpt
+	@head -5 $(2)/final.rpt
+endef
+
+$(ECO2_PNR_DIR)/final.odb: $(ECO2_PNR_DIR)/final.stamp
+	$(call metal_change,$(ECO2_ENV),$(ECO2_PNR_DIR))
+
+# metal_change_gds DIR: the GDS of the change in DIR
+define metal_change_gds
+	$(PYTHON_EXE) flow/stream_gds.py --def $(1)/final.def --top $(TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	  --allow-empty 'fakeregfile_.*' --output $@ > $(1)/gds.log 2>&1 \
+	  || { tail -20 $(1)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(1)/gds.log
+endef
 
 $(ECO2_PNR_DIR)/final.gds: $(ECO2_PNR_DIR)/final.odb flow/stream_gds.py
-	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO2_PNR_DIR)/final.def --top $(TOP) \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
-	  --allow-empty 'fakeregfile_.*' --output $@ > $(ECO2_PNR_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(ECO2_PNR_DIR)/gds.log; rm -f $@; exit 1; }
-	@tail -1 $(ECO2_PNR_DIR)/gds.log
+	$(call metal_change_gds,$(ECO2_PNR_DIR))
 
 # release 1.5's RTL with COUNT_STOP held at 0 against release 1.2's, register
 # by register; the variant also sets the read-back, which must stop the proof
