@@ -5,7 +5,7 @@ THREADS ?= 4
 
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 
-.PHONY: all ci signoff signoff-release-1-2 signoff-release-1-3 signoff-release-1-4 clean ir-bumps check-lef-pins
+.PHONY: all ci signoff signoff-release-1-2 signoff-release-1-3 signoff-release-1-4 signoff-release-1-5 clean ir-bumps check-lef-pins
 
 all: gds
 
@@ -18,6 +18,7 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/spare.mk
 include tools/eco2.mk
+include tools/eco3.mk
 
 ci:
 	bash scripts/ci.sh
@@ -39,6 +40,12 @@ signoff-release-1-3:
 # spare checks and views
 signoff-release-1-4:
 	bash scripts/signoff_1_4.sh
+
+# release 1.5's release run: release 1.4 against its sums, the change by metal
+# alone against its sums and signed off, releases 1.1 to 1.3 against their
+# sums, its own checks, spare checks and views
+signoff-release-1-5:
+	bash scripts/signoff_1_5.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr

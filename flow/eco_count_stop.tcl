@@ -117,7 +117,10 @@ proc eco_plan_move {load pin old new} {
   touch [$iterm getNet]
   editable [$iterm getInst] [$iterm getNet]
   $iterm disconnect
-  $iterm connect [find_net $new]
+  set net [find_net $new]
+  touch $net
+  editable [$iterm getInst] $net
+  $iterm connect $net
 }
 
 proc eco_plan_flop {cell role} {

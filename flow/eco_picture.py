@@ -34,8 +34,23 @@ def taken_cells(path):
     return cells
 
 
+# cells whose pins a change by metal alone moved, and the nets that the pins
+# left and joined, from its plan
+def moved_cells(path):
+    cells = set()
+    nets = set()
+    for line in open(path):
+        if line.startswith("eco_plan_move "):
+            words = [word.strip("{}") for word in line.split()]
+            cells.add(words[1])
+            nets.update(words[3:5])
+    if not cells:
+        sys.exit(f"{path} moves no pin")
+    return cells, nets
+
+
 # wires of the nets that touch the given cells
-def net_wires(path, cells, scale=1000.0):
+def net_wires(path, cells, only=None, scale=1000.0):
     wires = collections.defaultdict(list)
     section = None
     keep = False
@@ -58,6 +73,7 @@ def net_wires(path, cells, scale=1000.0):
                 connections = []
                 routed = False
                 keep = False
+                name = words[1].replace("\\", "")
                 words = words[2:]
             if not routed:
                 text = " ".join(words)
@@ -65,6 +81,7 @@ def net_wires(path, cells, scale=1000.0):
                 connections += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
                 if plus or head.endswith(";"):
                     keep = any(cell.replace("\\", "") in cells for cell, _ in connections)
+                    keep = keep and (only is None or name in only)
                     routed = True
                     words = tail.split()
             if routed and keep:
@@ -79,6 +96,7 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--changes")
     source.add_argument("--taken")
+    source.add_argument("--moved")
     parser.add_argument("--base", default="1.1")
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=1600)
@@ -86,11 +104,17 @@ def main():
 
     sizes, _ = picture.read_lef(args.lef)
     die, components, _, _, _ = picture.read_def(args.def_file)
-    added = changed_cells(args.changes) if args.changes else taken_cells(args.taken)
+    only = None
+    if args.changes:
+        added = changed_cells(args.changes)
+    elif args.taken:
+        added = taken_cells(args.taken)
+    else:
+        added, only = moved_cells(args.moved)
     missing = sorted(added - set(components))
     if missing:
         sys.exit(f"added cells not in the layout: {', '.join(missing[:5])}")
-    wires = net_wires(args.def_file, added)
+    wires = net_wires(args.def_file, added, only)
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -118,6 +142,8 @@ def main():
             shapes.insert(db.DPath([db.DPoint(x, y) for x, y in points], 0.0))
 
     new_label = f"{len(added)} new cells" if args.changes else f"{len(added)} taken spares"
+    if args.moved:
+        new_label = f"{len(added)} rewired cells"
     entries = [(macro_layer, "SRAM macros"), (cell_layer, f"release {args.base} cells"), (new_layer, new_label)]
     entries += [(metal_layer[metal], metal) for metal in picture.METALS if metal in wires]
     text_layer, bottom = picture.add_legend(layout, top, die, entries, 4)
@@ -127,7 +153,7 @@ def main():
     styles += [(new_layer, NEW_FILL, NEW_FILL, 1, 0), (text_layer, "#000000", "#000000", 1, 0)]
     frame = db.DBox(die.left - 3.0, bottom, die.right + 3.0, die.top + 3.0)
     height = picture.save(layout, styles, frame, args.image, args.width)
-    print(f"{len(added)} new cells, wires of their nets on {', '.join(sorted(wires))}; wrote {args.image}, "
+    print(f"{new_label}, wires of their nets on {', '.join(sorted(wires))}; wrote {args.image}, "
           f"{args.width} x {height}")
 
 

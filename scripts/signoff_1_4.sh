@@ -15,18 +15,8 @@ built_as_released 1.4 "layout to GDS" grade/release_1_4.md5 spare-gds
 signoff run signoff/balta_ibuf_1g2_spare.toml --release -j 6 > build/signoff/release_1_4.log 2>&1 &
 signoff_job=$!
 
-# releases 1.1, 1.2 and 1.3, each against the sums of its release run
-built_as_released 1.1 "layout to GDS" eco/release_1_1.md5 gds
-built_as_released 1.2 "change and its synthesis" eco/release_1_2.md5 eco-gds eco-synth
-built_as_released 1.3 "layout to GDS" grade/release_1_3.md5 grade-gds
-
-signoff_result() {
-  wait "$signoff_job"
-  local status=$?
-  grep -v '^ *note:' build/signoff/release_1_4.log | tail -n 45
-  return $status
-}
-step "sign-off of release 1.4" signoff_result
+earlier_releases
+step "sign-off of release 1.4" signoff_wait "$signoff_job" build/signoff/release_1_4.log
 
 # the project's own checks, on release 1.4's layout
 final_drc=$base/5_eco_drc.rpt
