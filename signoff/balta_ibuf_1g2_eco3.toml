@@ -19,8 +19,8 @@ gds = "build/g12f/pnr/final.gds"
 [frozen]
 start = "build/g12e/pnr/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the change moves five flop inputs and one gate input of the crossing's synchronizers onto existing nets and routes them on M2 to M7 with vias from M1, and keeps every cell of release 1.5"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the change moves five flop inputs and one gate input of the crossing's synchronizers onto existing nets and routes them on M2 to M6 with vias from M1, and keeps every cell of release 1.5"
 
 # a change by metal alone: every cell of release 1.5 stays, with its master,
 # place and orientation
