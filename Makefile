@@ -173,11 +173,15 @@ spare-list-1-5:
 	python3 scripts/spare_list.py --def $(SPARE_1_5_LAYOUT)/final.def --netlist $(SPARE_1_5_LAYOUT)/final.v \
 	  --lef $(SPARE_LEFS) --used $(SPARE_1_5_USED) --output $(SPARE_1_5_LIST)
 
+# The rows are compared without the generator's header, which names the
+# layout that it read, so that a later layout can be held to the same list.
 check-spare-list-1-5:
 	@mkdir -p $(SPARE_1_5_CASES_DIR)
 	python3 scripts/spare_list.py --def $(SPARE_1_5_LAYOUT)/final.def --netlist $(SPARE_1_5_LAYOUT)/final.v \
 	  --lef $(SPARE_LEFS) --used $(SPARE_1_5_USED) --output $(SPARE_1_5_CASES_DIR)/spare_list.csv
-	diff $(SPARE_1_5_LIST) $(SPARE_1_5_CASES_DIR)/spare_list.csv
+	grep -v '^#' $(SPARE_1_5_LIST) > $(SPARE_1_5_CASES_DIR)/committed_rows.csv
+	grep -v '^#' $(SPARE_1_5_CASES_DIR)/spare_list.csv > $(SPARE_1_5_CASES_DIR)/layout_rows.csv
+	diff $(SPARE_1_5_CASES_DIR)/committed_rows.csv $(SPARE_1_5_CASES_DIR)/layout_rows.csv
 
 # envelope of release 1.5 with the classes of its change, and the cost of each
 # taken gate on the changed layout against it, both on the sign-off
