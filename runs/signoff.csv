@@ -49,6 +49,23 @@ balta_ibuf_1g2_eco2,setup_slack_ns,0.018082
 balta_ibuf_1g2_eco2,synth_cells,54224
 balta_ibuf_1g2_eco2,timed_endpoints,45552
 balta_ibuf_1g2_eco2,wire_length_um,593526
+balta_ibuf_1g2_eco3,bench_dispatch_uops_per_cycle,8
+balta_ibuf_1g2_eco3,bench_fetch_to_dispatch_cycles,6
+balta_ibuf_1g2_eco3,bench_full_read_dispatch_uops_per_cycle,8
+balta_ibuf_1g2_eco3,bench_pair_dispatch_uops_per_cycle,8
+balta_ibuf_1g2_eco3,cell_area_um2,10026.5
+balta_ibuf_1g2_eco3,core_area_um2,18885.8
+balta_ibuf_1g2_eco3,die_area_um2,20197.5
+balta_ibuf_1g2_eco3,excepted_endpoints,6744
+balta_ibuf_1g2_eco3,exceptions,14
+balta_ibuf_1g2_eco3,hold_slack_ns,0.015284
+balta_ibuf_1g2_eco3,max_delays_ns,0.833
+balta_ibuf_1g2_eco3,period_ns,0.833
+balta_ibuf_1g2_eco3,power_mw,90.4821
+balta_ibuf_1g2_eco3,setup_slack_ns,0.01808
+balta_ibuf_1g2_eco3,synth_cells,54203
+balta_ibuf_1g2_eco3,timed_endpoints,45552
+balta_ibuf_1g2_eco3,wire_length_um,593582
 balta_ibuf_1g2_spare,bench_dispatch_uops_per_cycle,8
 balta_ibuf_1g2_spare,bench_fetch_to_dispatch_cycles,6
 balta_ibuf_1g2_spare,bench_full_read_dispatch_uops_per_cycle,8
