@@ -8,14 +8,54 @@ north edge, the fetch, credit and dispatch ports on its south edge facing the
 decode and rename block, and an APB slave for its settings. It runs at
 1.1 GHz at the SS corner on ``core_clk`` and at 200 MHz on ``apb_clk``.
 Release 1.3 is the block's 1.2 GHz grade for the core's faster bin,
-release 1.4 is the grade's production base with spare cells, and release
-1.5 adds COUNT_STOP to it by a change in the metal layers alone. Their notes
-are in the next three sections. Release 1.2 is commit 9b9baac. Every other
+release 1.4 is the grade's production base with spare cells, release 1.5
+adds COUNT_STOP to it by a change in the metal layers alone, and release 1.6
+mends the APB crossing of release 1.5 in the same way. Their notes are in
+the next four sections. Release 1.2 is commit 9b9baac. Every other
 figure in these notes comes from its release run, in which ``make signoff``
 rebuilt the block from a clean checkout and an empty build folder (run
 record *Release 1.2*), unless a section names another run. Release 1.1 is
 commit 4bb07d6 and release 1.0 is commit 10d2212 (run records *Release 1.1*
 and *Release 1.0*).
+
+Release 1.6, the APB crossing mended by metal alone
+===================================================
+
+Release 1.6 is release 1.5 with the synchronizers of the APB crossing
+without reset. In release 1.5, an APB write made as the APB side left a
+reset that overlapped a core reset could end with ``apb_pslverr`` and still
+take effect, or complete while ``core_rst_n`` was still low. In release 1.6
+such a write ends with ``apb_pslverr`` and has no effect, as *Balta-IBUF
+interface*, section *Requests that meet*, gives it. Software that repeated
+every refused write at power-on sees no difference. The synchronizers rely
+on both clocks running through every reset: ``apb_clk`` may stop while no
+APB access is in progress, but never during a reset (*Balta-IBUF
+specification*, section *Clocking*).
+
+The change was made in the metal and via layers alone on release 1.5's
+layout. Every cell of release 1.5 keeps its master, place and orientation,
+no spare is taken, and 12 nets are routed again; the sign-off ``frozen``
+check holds everything else with no exception. The masks that the change
+alters, and that a metal-only tape-out of it must make again, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - Layers
+   * - changed
+     - M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+   * - as in release 1.5
+     - every base layer, V6, M7, V7, M8, V8, M9
+
+Its views are written into ``build/g12f/views`` (``make eco3-views``). The
+budgets and clocks of the grade hold for release 1.6, and its timing, clock
+and power figures equal release 1.5's to the figures given there: worst
+setup +18.1 ps and hold +15.3 ps at FF, insertion delay 257.6 ps and skew
+25.7 ps at SS, power 90.5 mW with FULL_READ at 0 and 124.0 mW at 1
+(estimates), and IR drop over the M9 pins 0.70% and 1.03% on VSS (run
+record *Release 1.6*).
 
 Release 1.5, COUNT_STOP by metal alone
 ======================================

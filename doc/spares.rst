@@ -215,3 +215,12 @@ the cost that the sign-off timer measures for each taken gate on the changed
 layout beside it, are in ``doc/spare_envelope_1_5.rst`` and
 ``doc/spare_costs_1_5.rst`` (``make spare-envelope-1-5``, ``make
 spare-costs-1-5``).
+
+Release 1.6
+===========
+
+Release 1.6 takes no spare. Its change moves six inputs of the APB
+crossing's synchronizers onto nets of release 1.5, one of them onto a
+tie-low net of the block's own logic, not of a spare cluster. The spare
+check, with release 1.5's list of uses, passes on release 1.6's layout, and
+the spare list of that layout is row for row ``doc/spare_list_1_5.csv``.

@@ -262,3 +262,30 @@ used RTL that was not yet committed, and are kept for what they decided.
      - 0
      - 10,027
      - *Release 1.5*
+   * - release 1.6, only the nets that the moved pins left routed again
+     - change
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 6 open nets
+     - 10,027
+     - *Release 1.6* (``RCX-0577``, no parasitics kept)
+   * - release 1.6, the nets that the moved pins join routed too, ``signoff run --record``
+     - sign-off
+     - +18.1
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 10,027
+     - *Release 1.6*
+   * - release 1.6, clean ``make signoff``, commit 3ceac4f
+     - sign-off
+     - +18.1
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 10,027
+     - *Release 1.6*
